@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by working concrete cases
+through it and recomputing its budgets. A second set of cases (S1 to S3) was
+found later by reading the plan against the requirements. Each row gives the
+failing case, its severity, what was done, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=workload`` and so on). A
+finding that is covered only by a run that has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Quads of 1, 2 and 4 blocks in the ratio 1:2:1 carry 2.25 blocks on
+       average, so at two blocks a beat the workload can't leave a quad
+       every cycle, and peak power reads about 11% low.
+     - serious
+     - Groups of 16 slots with exactly eight 1-block, four 2-block and four
+       4-block quads, two blocks a quad.
+     - ``test=workload`` prints the blocks per quad and fails unless it is
+       2.0
+   * - R2
+     - With returns, descriptors and release all at one quad a cycle, a
+       cycle lost to a missing block is never made up, so even an ideal unit
+       scores above 1.0.
+     - serious
+     - Each group's 32 blocks return in random order within the group's 16
+       beats, and the interval is taken over the middle half of the quads.
+     - The reference model's traffic analysis gives 1.000 for an ideal unit;
+       ``test=workload`` gives the design's figure
+   * - R3
+     - With ``ret_ready`` registered, two beats are committed when it falls.
+       Single-block quads in slots 0, 4, 8 and so on all map to one bank,
+       and a 4-entry queue reaches 5 blocks.
+     - serious
+     - ``ret_ready`` stays high only while every bank's queued blocks plus
+       its blocks in the ingress register number at most the depth less
+       one. The depth comes from the traffic analysis.
+     - ``test=bank_pattern`` with the RTL's overflow assertion, the
+       pipeline model, and the traffic analysis
+   * - R4
+     - The tag check, steering and oldest-first choice sat between the
+       ingress register and the macro pins.
+     - minor
+     - A write register at edge n+1 feeds the macros, which are written at
+       n+2 and read at n+3.
+     - ``latency_cycles`` in every run, at most 10
+   * - R5
+     - A filter stall arrives one edge late through the registered
+       ``tex_ready``, and the macro read in flight is overwritten by the
+       next slot. With all slots in use the stalled slot is reallocated.
+     - serious
+     - The read in flight is replayed, and a slot and its descriptor entry
+       are freed only once their data is held in the read register.
+     - ``test=stalls`` (all 128 slots in use, stalls of 1 to 8 cycles at
+       every phase) and the pipeline model
+   * - R6
+     - One block that never comes stops the in-order release, and after 127
+       more descriptors ``desc_ready`` stays low.
+     - serious
+     - A head-slot timeout, set in ``TIMEOUT`` and off at 0, releases the
+       head slot with zero texels and counts it.
+     - ``test=errors``
+   * - R7
+     - A core reset alone renumbered slots while returns from before the
+       reset were still arriving.
+     - serious
+     - ``rst_n`` resets the whole texture pipe, and the units around the
+       block are reset with it.
+     - ``test=core_reset``, which resets the bench's own units with
+       ``rst_n`` and accesses every port in the first cycle after the reset
+   * - R8
+     - A ready output loaded before the reset accepted a transfer on the
+       edge that reset the logic behind it.
+     - serious
+     - Each domain's synchronized reset forces its ready outputs low from
+       the edge before its logic resets. No logic reads the synchronizer's
+       first stage.
+     - ``test=core_reset`` and ``test=axi_reset`` with an assertion that no
+       handshake completes while the domain is in reset
+   * - R9
+     - A repeat of a block still waiting in a queue saw its arrival bit
+       clear and overwrote the first copy. Two halves of one beat with the
+       same tag were also missed.
+     - minor
+     - A received bit is set at the tag check, and the two halves of a beat
+       are compared.
+     - ``test=errors`` (repeats in the same beat, the next beat and while
+       queued)
+   * - R10
+     - Every ``LANES`` value from 9 to 15 gives the same two-cycle interval
+       as 8, so a rule of nearest to 48,000 cells kept lanes that add
+       nothing.
+     - serious
+     - ``LANES`` is 16 or 8, whichever comes nearer 48,000 cells at trial
+       synthesis.
+     - The trial synthesis record, with counts for both
+   * - R11
+     - At a slightly smaller outline the bump at (125, 75) um and the row at
+       y = 125 um fall outside the L, leaving VSS one bump in the southern
+       row.
+     - serious
+     - The outline counts the scan netlist at 53%, the bump list of the
+       frozen outline is part of the hand-off, pads are cut to the outline,
+       and the M8 and M9 mesh is sized for the weaker rail.
+     - The floorplan record's bump list, and IR drop per rail on the routed
+       grid with the bumps as sources
+   * - R12
+     - Hold buffers at 720 macro inputs, scan flops and tie cells were
+       missing from the size budget, so utilization rises from 53% to about
+       62% before the clock tree.
+     - minor
+     - The size estimate gained those rows, and the floorplan leaves room
+       beside the macro pins.
+     - Placement and clock tree records (utilization, buffer counts)
+   * - R13
+     - The macro's Liberty carries 1.345 pJ per clock edge, so adding the
+       specified 2.5 mW per macro counts it twice.
+     - serious
+     - Power is taken from a run-time copy of the view without power
+       groups, and 2.5 mW is added per instance.
+     - The power report, with each macro at 2.5 mW
+   * - S1
+     - The byte order of a block on ``ret_data`` was not defined. A cache
+       that drives its lowest-addressed byte on the low lane gives an RGB8
+       decoder that reads bits 63:56 as the base color the pixel indices
+       instead, and the RGBA8 alpha half lands where the plan expected the
+       color half. RTL, model and bench could share one reading and all
+       pass.
+     - serious
+     - doc/interface.rst fixes the byte lanes (memory byte k on
+       ``ret_data[128h + 8k +: 8]``, each 64-bit word big-endian, RGBA8's
+       alpha word first) and the block swaps bytes internally. The table
+       must be agreed with the cache's owner before tape-out.
+     - ``test=vectors``, which sends encoded blocks in memory byte order
+       from the reference model's vector file
+   * - S2
+     - A block accepted one cycle after its slot's timeout release waited in
+       a queue, was written after the slot was reallocated, and set the new
+       owner's arrival bit.
+     - serious
+     - The timeout release waits while a block of the head slot is in the
+       ingress register or between the tag check and its arrival bit, and
+       from the release on the slot is closed to returns, so a late block is
+       dropped at the tag check and counted in ``ERR_SLOT``.
+     - ``test=late_block`` and the pipeline model's timeout case
+   * - S3
+     - One beat carrying the head slot's missing block in both halves
+       passed the repeat check twice, so the second copy was written at the
+       address being read, and the plan didn't say which half to keep.
+     - serious
+     - The tag check compares the halves. When both are valid and carry the
+       same slot and block, half 0 is kept and half 1 is dropped and counted
+       in ``ERR_REPEAT``.
+     - ``test=errors`` (the head slot lacking only that block, with
+       different data in the halves)

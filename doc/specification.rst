@@ -1,0 +1,208 @@
+Bismite-TDR specification
+=========================
+
+Bismite-TDR is the texture return decompression and reorder unit of one
+shader core. The L1 texture cache returns compressed ETC2 and EAC blocks out of
+order, two per beat. The block keeps them in staging SRAM until every block of
+the oldest request slot has arrived, then decodes that slot's sixteen texels
+in one pass and hands the quad to the texture filter. It is one flat level,
+``bismite_tdr``, in ASAP7 at 1.067 GHz, with nine ``fakeregfile_128x64``
+two-port macros. What is seen at the ports and registers is in
+:doc:`interface`. This document explains how the block works and why it is
+built this way.
+
+We implement it flat because the 10-cycle bound from a block's return to its
+texels runs through every unit. A partition boundary would cost a register
+stage or a port budget inside that bound.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``tdr_desc_intake``
+     - descriptor port register, slot allocation, descriptor macro write,
+       descriptor error counts
+   * - ``tdr_ingress``
+     - return port register, tag check, bank steering, one write queue per
+       bank, the ``ret_ready`` rule
+   * - ``tdr_slot_tracker``
+     - per-slot state (allocated, open, mask, received and arrival bits),
+       in-order release, replay of a stalled read, head-slot timeout,
+       occupancy
+   * - ``tdr_staging``
+     - four banks of two macros and the descriptor macro, read registers
+   * - ``tdr_decode_lane`` (``LANES`` of them)
+     - picks one texel from the four blocks and decodes it in three stages
+   * - ``tdr_output``
+     - texel port register and skid entry, the pipeline's stall signal, the
+       join of two passes when ``LANES`` is 8
+   * - ``tdr_axi_regs``
+     - AXI4-Lite slave, ``TIMEOUT``, status, error and performance counters
+   * - ``tdr_sram_2p_128x64``
+     - macro wrapper: input registers, read register, test points
+   * - ``tdr_clock_gate``, ``tdr_reset_sync``
+     - ICG cell wrapper, two-flop reset synchronizer
+
+Staging
+~~~~~~~
+
+Footprint block b of slot s is stored in bank (b + s) mod 4 at address s.
+Rotating by the slot spreads single-block quads over all four banks, where a
+fixed mapping would send every such quad to bank 0. Each bank is two macros,
+``lo`` with memory bytes 0 to 7 of the block and ``hi`` with bytes 8 to 15.
+The lanes undo the rotation when they pick a block, which costs a 2-bit add
+per lane instead of a 512-bit rotator.
+
+Each bank has a write queue in front of its write register. The queue writes
+the entry of the oldest slot first, with the age taken as (slot - head) mod
+128, so the oldest slot's last block never waits behind younger ones.
+``ret_ready`` comes from a flip-flop and decides the beat two edges later, so
+it stays high only while, for every bank, the queued blocks plus that bank's
+blocks in the ingress register number at most the queue depth less one.
+
+Pipeline
+~~~~~~~~
+
+The table follows the oldest slot with the filter ready, from the edge n that
+accepts the beat carrying its last block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - n
+     - beat captured in the ingress register
+   * - n+1
+     - tag check done; block in its bank's write register, arrival bit set
+   * - n+2
+     - block written; the tracker finds the head slot complete and registers
+       the read address
+   * - n+3
+     - nine macros read at that address
+   * - n+4
+     - 512 block bits and 64 descriptor bits in the read registers
+   * - n+5 to n+7
+     - lane stages A (block select, bit extraction, mode decode), B
+       (modifiers, paint colors, planar and EAC products) and C (add, clamp,
+       alpha)
+   * - n+8
+     - ``tex_data`` registered at the port, ``tex_valid`` high
+   * - n+9
+     - quad transferred to the filter
+
+The latency is 9 cycles with 16 lanes. With 8 lanes each slot takes two
+passes through the lanes on consecutive cycles and the output stage joins
+them, which adds one cycle (10). Both meet the bound of 10. A slot is read
+one edge after its last write, so the macros never see a read and a write of
+one address on one edge.
+
+Stalls
+~~~~~~
+
+``tex_ready`` arrives 420 ps into the cycle, so it drives only the port
+register and one skid entry. The rest of the pipeline stalls on a registered
+signal (``advance``), which is high while the skid entry is empty. The macro
+outputs can't hold, so a stall that catches a read in flight would lose that
+quad. The tracker replays the read instead, and a slot with its descriptor
+entry returns to the free pool only once its data is held in the read
+register. A reallocated slot therefore can't overwrite data that is still to
+be read.
+
+Errors and the timeout
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bad blocks are dropped at the tag check and counted. A missing block would
+stop the in-order release for good, so a head-slot timeout, set in
+``TIMEOUT``, releases the head slot with zero texels. The timeout waits while
+a block of the head slot is between the ingress register and its arrival bit,
+and from the release on the slot is closed to returns. A block that arrives
+just after a timeout is then dropped rather than credited to the slot's next
+owner. A block that arrives after its slot number has been reused can't be
+told apart from a block of the new owner, and nothing in the block can catch
+it.
+
+Clocking and resets
+-------------------
+
+``clk`` runs the whole datapath at 0.937 ns. ``axi_clk`` is ``clk`` divided by
+two outside the block, so the AXI register port is timed together with the
+core without synchronizers. Every register access crosses between the two
+clocks, so the clock tree balances the ``axi_clk`` tree to the ``clk`` tree's
+insertion delay. A signal launched on ``axi_clk`` is seen by ``clk`` flops
+for two cycles, so a counter clear crosses as a toggle and acts once.
+
+Each reset enters through a two-flop synchronizer in its own domain. All flops
+use synchronous reset, because ASAP7 scan flops have no asynchronous reset.
+The second synchronizer stage forces the domain's ready flops low, and the
+logic resets one edge later, so no handshake completes on an edge that resets
+the logic behind it. ``scan_mode`` bypasses both synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.937 ns, ``axi_clk`` 1.874 ns
+   * - ``scan_shift``
+     - 1
+     - 1
+     - both 10.0 ns
+   * - ``scan_capture``
+     - 1
+     - 0
+     - 0.937 ns and 1.874 ns, capture at speed
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 5% derates on cells and nets, 10% on the macro whose
+view is typical only, and 28 ps of setup and 8 ps of hold uncertainty. Port
+budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget each way
+     - left inside the block at 0.937 ns
+   * - returns (``ret_*``)
+     - 375 ps
+     - 534 ps less setup and derate
+   * - descriptors (``desc_*``)
+     - 470 ps
+     - 439 ps
+   * - texels (``tex_*``)
+     - 420 ps
+     - 489 ps
+   * - AXI4-Lite (``s_axi_*``, 1.874 ns)
+     - 1.0 ns
+     - 846 ps
+
+Every ready output and every output of the texel port comes straight from a
+flip-flop. The macro's read takes 218 ps in its typical view, or 240 ps with
+the 10% derate, which leaves the read register about 670 ps of the cycle.
+
+Test
+----
+
+Full scan with 16 chains, each within one clock domain. The flow swaps every
+flop for an ``SDFHx*`` scan flop and stitches the chains by location with its
+own odb script, because ``scan_replace`` does not work on ASAP7. Every clock
+gate is an ``ICGx*`` cell whose SE pin takes ``scan_en``.
+
+The macro wrapper carries the test points of "Test Point Insertion for Test
+Coverage Improvement in DFT", section 2 (the interface between logic and a
+black box). Every macro input comes from a flop, the read port is registered
+at the macro, and an XOR tree of the macro's input flops feeds one scan flop,
+so the logic that only the macro's pins see is observed in every pattern.
