@@ -14,4 +14,12 @@ package tdr_pkg;
   // texels per quad
   localparam int TEXELS = 16;
 
+  // block and descriptor widths
+  localparam int BLOCK_BITS = 128;
+  localparam int DESCRIPTOR_BITS = 64;
+
+  // Write queue depth of each staging bank. The traffic analysis of the sustained workload sets
+  // it: the smallest depth at which ret_ready refuses no beat.
+  localparam int WRITE_QUEUE_DEPTH = 6;
+
 endpackage
