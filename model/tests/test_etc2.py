@@ -1,9 +1,4 @@
-"""Decoder tests against figures typed in from the Khronos Data Format Specification.
-
-Section names below are those of its chapter "ETC2 Compressed Texture Image
-Formats". The worked blocks were encoded and decoded by hand from the
-formulas of that chapter.
-"""
+"""Decoder tests against the Khronos Data Format Specification, chapter "ETC2 Compressed Texture Image Formats"."""
 
 import unittest
 
