@@ -3,8 +3,8 @@
 // The port register offers a quad to the filter and holds it while tex_ready is low. A quad that
 // leaves stage C while the port register is full and not transferring goes into the skid entry,
 // and advance, which stalls the decode pipeline, is low exactly while the skid entry is full.
-// tex_ready arrives late in the cycle, so it only reaches the clock gates of the two registers
-// and the valid and advance flops.
+// tex_ready arrives late in the cycle, so it only reaches the clock gates of the two registers,
+// the valid and advance flops and the two event counts.
 module tdr_output
   import tdr_pkg::*;
 (
