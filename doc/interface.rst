@@ -452,9 +452,11 @@ Texel values
    clear reads 0x0000_0000. Otherwise the block is decoded as the format
    says: RGB8 gives alpha 255, RGB8 with punch-through alpha gives
    0x0000_0000 for a transparent texel, and RGBA8 takes alpha from the EAC
-   word. The decoding follows the Khronos Data Format Specification, sections
-   "ETC2 compressed texture image formats" (RGB, punch-through alpha) and
-   "EAC" (alpha).
+   word. The decoding follows the Khronos Data Format Specification,
+   sections "Format RGB ETC2", "Format RGB ETC2 with punchthrough alpha" and
+   "Format RGBA ETC2". The alpha word of RGBA8 is decoded as that last
+   section states, where a multiplier of 0 gives the base codeword. The R11
+   EAC formats, which add 4 and treat multiplier 0 as 1/8, do not apply.
 
 Reserved format
    The descriptor is accepted and counted in ``ERR_FORMAT``, its slot is
