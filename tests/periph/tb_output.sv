@@ -67,8 +67,8 @@ module tb_output;
     return quad;
   endfunction
 
-  // Random values are drawn on the falling edge. Verilator 5.046 lost nonblocking updates of
-  // in_valid when the process that drives it also called $urandom.
+  // Random values are drawn into variables in a process of their own. Verilator 5.046 splits a
+  // clocked process by the variables it assigns and repeats a $urandom in a condition in each part.
   int source_roll;
   int ready_roll;
   logic [511:0] next_quad;
