@@ -39,12 +39,12 @@ Clocks and resets
      - asynchronous, active low. Reset of the AXI4-Lite domain.
 
 Both resets are synchronized in their own domain by two flip-flops and then
-act synchronously. In functional mode a reset takes effect on the third rising
-edge of its clock after the input falls, and ends on the third rising edge
-after the input rises. Every ready output of a domain is low from the edge
-before its logic resets until the edge at which the reset ends, so no transfer
-completes while the logic behind a port is in reset. The first transfer after a
-reset can complete on the next edge after the reset ends.
+act synchronously. In functional mode, with the input falling in the cycle
+before edge 1, every ready output and ``tex_valid`` of the domain are low from
+edge 3 on, and the logic loads its reset values from edge 4 on. With the input
+rising in the cycle before edge 1, the logic loads its reset values for the
+last time on edge 3, and the first transfer can complete on edge 4. So no
+transfer completes while the logic behind a port is in reset.
 
 Core reset alone (``rst_n``)
    Clears every slot, the write queues, the decode pipeline and the output
@@ -59,9 +59,9 @@ Core reset alone (``rst_n``)
 AXI reset alone (``axi_rst_n``)
    Returns ``TIMEOUT`` to its default (0, off) and holds ``s_axi_awready``,
    ``s_axi_wready`` and ``s_axi_arready`` low and ``s_axi_bvalid`` and
-   ``s_axi_rvalid`` low. Traffic on the core ports continues with the default
-   control settings. Core-domain counters keep counting. A write to a counter
-   that was accepted before the reset has completed its clear.
+   ``s_axi_rvalid`` low. A response that was still to be sent is dropped.
+   Traffic on the core ports continues with the default control settings.
+   Core-domain counters keep counting.
 
 In scan mode (``scan_mode`` high) both synchronizers are bypassed, so the reset
 inputs act on the next edge.
@@ -285,9 +285,9 @@ AXI4-Lite register port
 The port runs on ``axi_clk``. The slave takes the write address and the write
 data in either order or together, one write at a time, and answers with one B
 beat once both are in. It takes one read at a time. Address bits 1:0 are
-ignored. A read and a write are independent, and a read and a write of one
-register that complete on the same edge return the value from before the
-write. An address that the map below doesn't name answers SLVERR (2) and reads
+ignored. A read and a write are independent. A read whose address is accepted
+on the same edge as the last of a write's address and data returns the value
+from before the write. An address that the map below doesn't name answers SLVERR (2) and reads
 0. Every other access answers OKAY (0). The protection signals of AXI4-Lite
 are not used, and the ports are left out.
 
@@ -402,10 +402,12 @@ Registers
 
 The counters are 32 bits wide and wrap. A write of any value to a counter
 clears it, and the write strobes are ignored for counters. The clear takes
-effect on one ``clk`` edge, and an event in the ``clk`` cycle that ends on
-that edge is counted after the clear, so the counter then reads 1 (or 2). The
-B response of the write is sent after the clear has taken effect, so a read
-issued after the response never sees the old count. An error counter counts
+effect on the third ``clk`` edge after the edge that completes the write's
+last handshake (address or data), and an event in the ``clk`` cycle that ends
+on that edge is counted after the clear, so the counter then reads 1 (or 2).
+The B response comes no earlier than the fourth ``clk`` edge, after the clear,
+so a read issued after the response never sees the old count. A core-domain
+register reads 0 while the core logic is in reset. An error counter counts
 blocks, so a beat whose two halves fail adds 2. A write to ``TIMEOUT`` uses
 the strobes of bytes 0 and 1 and takes effect within two ``clk`` cycles of
 the B response. Writes to ``ID``, ``CONFIG`` and ``STATUS`` are ignored and
