@@ -1,0 +1,125 @@
+# Physical flow of Bismite-TDR: ORFS synthesis, then our own stages in OpenROAD
+
+# LANES=8 builds a trial with that lane count under build/flow/lanes8.
+FLOW_THREADS := 8
+FLOW_BUILD ?= build/flow$(if $(LANES),/lanes$(LANES))
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_KEYS = $(FLOW_BUILD)/keys
+FLOW_SCRIPTS = flow/common.tcl flow/targets.tcl flow/scan_swap.tcl
+FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
+OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Sources
+# design.json lists the RTL; without it the package comes first, then the rest of rtl/.
+FLOW_SOURCES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv,$(wildcard rtl/*.sv)))
+FLOW_PACKAGE = $(filter %/tdr_pkg.sv,$(FLOW_SOURCES))
+ifneq ($(LANES),)
+FLOW_SYNTH_SOURCES = $(patsubst $(FLOW_PACKAGE),$(FLOW_BUILD)/rtl/tdr_pkg.sv,$(FLOW_SOURCES))
+else
+FLOW_SYNTH_SOURCES = $(FLOW_SOURCES)
+endif
+
+# The platform resets DONT_USE_CELLS, so ours goes on ORFS's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD))/orfs NUM_CORES=$(FLOW_THREADS) \
+	VERILOG_FILES="$(abspath $(FLOW_SYNTH_SOURCES))" MACRO_LIB=$(abspath $(FLOW_BUILD))/views/fakeregfile_128x64.lib \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bismite_tdr/base
+FLOW_ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/bismite_tdr/base
+
+# Content keys
+# A key file is rewritten only when the hash of its inputs and settings changes, so a stage reruns
+# on a changed file content and never on a bare change of date.
+define flow_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan pdn place flow-ci floorplan-check floorplan-check-cases flow-clean FORCE
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/4_place.odb
+
+# Staging macro Liberty without power groups
+$(FLOW_BUILD)/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib flow/strip_liberty_power.py
+	@mkdir -p $(@D)
+	python3 flow/strip_liberty_power.py $< $@
+
+# Package with another lane count
+$(FLOW_BUILD)/rtl/tdr_pkg.sv: $(FLOW_PACKAGE) FORCE
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\1$(LANES);/' $< > $@.new
+	grep -q 'localparam int LANES = $(LANES);' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(FLOW_KEYS)/synth: $(FLOW_SYNTH_SOURCES) flow/config.mk $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/views/fakeregfile_128x64.lib FORCE
+	$(call flow_key,$(FLOW_SYNTH_SOURCES) flow/config.mk $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/views/fakeregfile_128x64.lib,$(FLOW_DONT_USE) $(FLOW_SYNTH_SOURCES))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_KEYS)/synth
+	@mkdir -p $(FLOW_LOGS)
+	rm -rf $(FLOW_BUILD)/orfs
+	set -o pipefail; $(FLOW_ORFS) $(abspath $(FLOW_ORFS_RESULTS))/1_2_yosys.v 2>&1 | tee $(FLOW_LOGS)/1_synth.log
+	cp $(FLOW_ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+
+# Our own stages
+# Each saves its database under $(FLOW_BUILD) and its log under $(FLOW_LOGS).
+FLOW_STAGE = @set -o pipefail; mkdir -p $(FLOW_LOGS) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
+	$(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
+
+$(FLOW_KEYS)/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS),)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_KEYS)/floorplan
+	$(call FLOW_STAGE,floorplan,2_floorplan)
+
+$(FLOW_KEYS)/pdn: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS),)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_KEYS)/pdn
+	$(call FLOW_STAGE,pdn,3_pdn)
+
+$(FLOW_KEYS)/global_place: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(SCAN_STITCH_TCL) FORCE
+	$(call flow_key,$(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(SCAN_STITCH_TCL),$(SCAN_STITCH_TCL))
+
+$(FLOW_BUILD)/4_1_global_place.odb: $(FLOW_KEYS)/global_place
+	$(call FLOW_STAGE,global_place,4_1_global_place)
+
+$(FLOW_KEYS)/place: $(FLOW_BUILD)/4_1_global_place.odb flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/4_1_global_place.odb flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS),)
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_KEYS)/place
+	$(call FLOW_STAGE,place,4_place)
+
+# CI: through global placement, then the checks
+# The flow's SDC with the placement, macro and supply checks, then each mode's SDC on its own.
+FLOW_MODES = func scan_shift scan_capture
+flow-ci: $(FLOW_BUILD)/4_1_global_place.odb
+	$(call FLOW_STAGE,ci_check,ci_check)
+	@set -o pipefail; for mode in $(FLOW_MODES); do \
+	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/ci_check.tcl 2>&1 | tee $(FLOW_LOGS)/ci_check_$$mode.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(abspath $(FLOW_BUILD))/4_1_global_place.odb
+
+# Floorplan and scan targets
+# floorplan-check-cases shows the check passing on a correct pin excerpt and failing on a wrong one.
+floorplan-check: $(FLOW_BUILD)/2_floorplan.odb
+	@set -o pipefail; FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLACED_DB=$(or $(PLACED_DB),$(abspath $(FLOW_BUILD))/4_place.odb) \
+	    $(OPENROAD_RUN) tests/floorplan_check/check.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check.log
+
+floorplan-check-cases:
+	CHECK_DEF=tests/cases/pins_on_their_edges.def $(OPENROAD_RUN) tests/floorplan_check/check.tcl
+	@if CHECK_DEF=tests/cases/pin_on_wrong_edge.def $(OPENROAD_RUN) tests/floorplan_check/check.tcl \
+	        | tee /dev/stderr | grep -q 'FAIL pins: tex_valid on the west edge, expected south'; then \
+	    echo "floorplan check fails on pin_on_wrong_edge.def as it should"; \
+	else \
+	    echo "floorplan check missed the wrong edge in pin_on_wrong_edge.def"; exit 1; \
+	fi
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

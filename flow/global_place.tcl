@@ -1,0 +1,23 @@
+# Global placement, buffering and legalization
+source [file dirname [info script]]/common.tcl
+load_stage 3_pdn
+read_sdc $flow_sdc
+
+# Global placement
+global_placement -timing_driven -routability_driven -density 0.62
+
+# Scan chains, stitched by location once the flops have their places
+if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
+    source $::env(SCAN_STITCH_TCL)
+}
+
+# Slew, capacitance and fanout repair
+estimate_parasitics -placement
+repair_design
+
+# Legalization
+detailed_placement
+check_placement -verbose
+
+report_stage_timing 4_1_global_place
+save_stage 4_1_global_place

@@ -1,0 +1,158 @@
+# Power grid: rails, straps, macro grid and the M8/M9 mesh under the package bumps
+source [file dirname [info script]]/common.tcl
+load_stage 2_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[odb::dbStringProperty_find $block outline] getValue] width height notch_x notch_y margin
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# M1 and M2 rails, the kit's M5 and M6 straps, then M7 to M9. The M6 to M7 and M7 to M8 vias get a
+# cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because pdngen's default arrays break
+# the cut spacing rules there.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# The macros' supply pins are M4 stripes across their full width. M5 straps over each macro meet
+# them and rise to the core grid's M6.
+define_pdn_grid -name macros -macro -cells $macro_master -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Package bumps
+# Bumps stand on a 50 um grid from (25, 25) um at the box's south-west corner, VDD where i + j is
+# even. A bump whose centre lies inside the L feeds the block through a 16 um M9 landing pad, cut to
+# the core. The other rail's M9 straps and their M8 vias are cut back around each pad, and the pads
+# are the block's supply pins.
+set pad_half 8.0
+set pad_clearance 1.2
+set m9 [[ord::get_db_tech] findLayer M9]
+proc inside_l {x y} {
+    global width height notch_x notch_y
+    return [expr {$x > 0 && $x < $width && $y > 0 && $y < $height && !($x >= $notch_x && $y >= $notch_y)}]
+}
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+proc overlaps {box x1 y1 x2 y2} {
+    return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+set core_left $margin
+set core_right [expr {$width - $margin}]
+set core_bottom $margin
+set core_top [expr {$height - $margin}]
+set bumps {}
+for {set i 0} {25 + 50 * $i < $width} {incr i} {
+    for {set j 0} {25 + 50 * $j < $height} {incr j} {
+        set x [expr {25 + 50 * $i}]
+        set y [expr {25 + 50 * $j}]
+        set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
+        lappend bumps [list $i $j $x $y $net [inside_l $x $y]]
+    }
+}
+
+foreach net {VDD VSS} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setSpecial
+}
+
+set bump_file [open $flow_build/bumps.txt w]
+puts $bump_file "# bump  x_um  y_um  net  role  pad (x1 y1 x2 y2 um, cut to the core)"
+foreach bump $bumps {
+    lassign $bump i j x y net feeds
+    if {!$feeds} {
+        puts $bump_file [format "(%d,%d) %7.2f %7.2f  %s  neighbour" $i $j $x $y $net]
+        continue
+    }
+    set pads {}
+    foreach {left bottom right top} [list $core_left $core_bottom $core_right [expr {$notch_y - $margin}] \
+            $core_left [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] $core_top] {
+        set x1 [expr {max($x - $pad_half, $left)}]
+        set y1 [expr {max($y - $pad_half, $bottom)}]
+        set x2 [expr {min($x + $pad_half, $right)}]
+        set y2 [expr {min($y + $pad_half, $top)}]
+        if {$x1 < $x2 && $y1 < $y2} {
+            lappend pads [list $x1 $y1 $x2 $y2]
+        }
+    }
+
+    # Cut back the other rail
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    foreach pad $pads {
+        lassign $pad x1 y1 x2 y2
+        set keep_x1 [to_dbu [expr {$x1 - $pad_clearance}]]
+        set keep_y1 [to_dbu [expr {$y1 - $pad_clearance}]]
+        set keep_x2 [to_dbu [expr {$x2 + $pad_clearance}]]
+        set keep_y2 [to_dbu [expr {$y2 + $pad_clearance}]]
+        foreach swire [[$block findNet $other] getSWires] {
+            foreach box [$swire getWires] {
+                if {![overlaps $box $keep_x1 $keep_y1 $keep_x2 $keep_y2]} continue
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {[[$via getTopLayer] getName] eq "M9"} {
+                        odb::dbSBox_destroy $box
+                    }
+                } elseif {[[$box getTechLayer] getName] eq "M9"} {
+                    set shape [$box getWireShapeType]
+                    set strap_x1 [$box xMin]
+                    set strap_x2 [$box xMax]
+                    set strap_y1 [$box yMin]
+                    set strap_y2 [$box yMax]
+                    odb::dbSBox_destroy $box
+                    if {$strap_y1 < $keep_y1} {
+                        odb::dbSBox_create $swire $m9 $strap_x1 $strap_y1 $strap_x2 $keep_y1 $shape
+                    }
+                    if {$strap_y2 > $keep_y2} {
+                        odb::dbSBox_create $swire $m9 $strap_x1 $keep_y2 $strap_x2 $strap_y2 $shape
+                    }
+                }
+            }
+        }
+    }
+
+    # Landing pad and supply pin
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set bpin [odb::dbBPin_create [$block findBTerm $net]]
+    foreach pad $pads {
+        lassign $pad x1 y1 x2 y2
+        odb::dbSBox_create $swire $m9 [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2] STRIPE
+        odb::dbBox_create $bpin $m9 [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+    }
+    $bpin setPlacementStatus FIRM
+    puts $bump_file [format "(%d,%d) %7.2f %7.2f  %s  feeds     %s" $i $j $x $y $net [join $pads "  "]]
+}
+close $bump_file
+puts "bumps:"
+puts [read [open $flow_build/bumps.txt]]
+
+# Grid checks
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 3_pdn
