@@ -1,0 +1,1068 @@
+// Test sequences, included in the body of bismite_tdr_tb
+
+  // Request number and slot of the descriptor that will be the i-th to be accepted from now
+  function automatic int future_request(input int i);
+    return requests.size() + desc_queue.size() + int'(desc_offered) + i;
+  endfunction
+
+  function automatic int future_slot(input int i);
+    return future_request(i) % SLOTS;
+  endfunction
+
+  // Block data of a descriptor still in the queue
+  function automatic logic [127:0] queued_block(input int request, input int block);
+    int index = request - requests.size();
+    desc_item_t item;
+    if (desc_offered)
+      index--;
+    item = desc_queue[index];
+    return item.blocks[128*block +: 128];
+  endfunction
+
+  function automatic int lowest_block(input logic [3:0] mask);
+    for (int b = 0; b < 4; b++)
+      if (mask[b])
+        return b;
+    return 0;
+  endfunction
+
+  // Footprint block that lands in staging bank 0 for a slot
+  function automatic int bank_zero_block(input int slot);
+    return (4 - slot % 4) % 4;
+  endfunction
+
+  task automatic wait_quads(input int count, input int limit);
+    int waited = 0;
+    while (next_quad < count) begin
+      @(cycle_done);
+      if (++waited > limit) begin
+        fail($sformatf("only %0d of %0d quads out within %0d cycles", next_quad, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void traffic_defaults();
+    auto_traffic = 0;
+    auto_reserved_format_percent = 0;
+    auto_reserved_bits_percent = 0;
+    auto_mistag_percent = 0;
+    auto_repeat_percent = 0;
+    auto_free_slot_percent = 0;
+    auto_drop_percent = 0;
+    auto_empty_percent = 5;
+    auto_delay = 1;
+    auto_delay_spread = 0;
+    auto_format = -1;
+    desc_gap_percent = 0;
+    ret_mode = RET_ORDER;
+    ret_gap_percent = 0;
+    ret_single_percent = 0;
+    tex_mode = READY_ALWAYS;
+    tex_ready_percent = 100;
+  endfunction
+
+  // Sustained workload in groups of 16 slots, two blocks a quad, returned two a beat
+  task automatic test_workload();
+    localparam int GROUPS = 128;
+    localparam int QUADS_RUN = GROUPS * 16;
+    localparam int LEAD = 16;
+    desc_item_t items[$];
+    int sizes[$];
+    int group_request[$];
+    int group_block[$];
+    int order[$];
+    int first;
+    int second;
+    longint start;
+    int total_blocks = 0;
+    logic [3:0] mask;
+    real interval;
+    longint span;
+
+    traffic_defaults();
+    ret_mode = RET_OFF;
+    for (int g = 0; g < GROUPS; g++) begin
+      sizes = '{1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 4, 4, 4, 4};
+      sizes.shuffle();
+      for (int i = 0; i < 16; i++) begin
+        items.push_back(random_item(FORMAT_RGBA8, random_mask_of(sizes[i])));
+        items[items.size() - 1].send = 4'd0;
+        total_blocks += sizes[i];
+      end
+    end
+    send_items(items);
+    wait_requests(1, 100);
+    start = requests[0].accept_edge;
+
+    // Group g returns in the 16 beats from edge start + LEAD + 16g, in random order
+    for (int g = 0; g < GROUPS; g++) begin
+      group_request.delete();
+      group_block.delete();
+      for (int i = 16*g; i < 16*g + 16; i++) begin
+        mask = desc_mask(items[i].desc);
+        for (int b = 0; b < 4; b++)
+          if (mask[b]) begin
+            group_request.push_back(i);
+            group_block.push_back(b);
+          end
+      end
+      if (group_request.size() != 32)
+        fail($sformatf("workload group %0d has %0d blocks", g, group_request.size()));
+      order.delete();
+      for (int j = 0; j < 32; j++)
+        order.push_back(j);
+      order.shuffle();
+      for (int j = 0; j < 16; j++) begin
+        first = order[2*j];
+        second = order[2*j + 1];
+        push_beat(group_request[first], group_block[first], items[group_request[first]].blocks[128*group_block[first] +: 128],
+                  group_request[second], group_block[second],
+                  items[group_request[second]].blocks[128*group_block[second] +: 128], start + LEAD + 16*g + j, -1);
+      end
+    end
+    wait_quads(QUADS_RUN, 20 * QUADS_RUN);
+
+    // Figures over the middle half of the quads
+    span = requests[3*QUADS_RUN/4].transfer_edge - requests[QUADS_RUN/4].transfer_edge;
+    interval = real'(span) / real'(QUADS_RUN/2);
+    $display("FIGURE quad_interval %0.3f", interval);
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE blocks_per_quad %0.3f", real'(total_blocks) / real'(QUADS_RUN));
+    if (total_blocks != 2 * QUADS_RUN)
+      fail($sformatf("workload carries %0d blocks for %0d quads, not two a quad", total_blocks, QUADS_RUN));
+    if (span > longint'(QUADS_RUN/2) * longint'(16 / LANES))
+      fail($sformatf("quad_interval %0.3f is above %0d cycles with %0d lanes", interval, 16 / LANES, LANES));
+  endtask
+
+  // Single-block quads that all land in one staging bank, two a beat
+  task automatic test_bank_pattern();
+    desc_item_t item;
+    int base;
+    int bank_requests[4][$];
+    int bank_blocks[4][$];
+    int slot;
+    int request;
+    int block;
+    int other_request;
+    int other_block;
+    logic [3:0] mask;
+
+    traffic_defaults();
+    ret_mode = RET_OFF;
+
+    // Slots 0, 4, 8 and so on with block 0, the slots between with no block
+    base = future_request(0);
+    for (int i = 0; i < 512; i++) begin
+      item = random_item(random_below(3), (future_slot(0) % 4 == 0) ? 4'b0001 : 4'b0000);
+      item.send = 4'd0;
+      desc_queue.push_back(item);
+      if (i % 8 == 4)
+        push_beat(base + i - 4, 0, queued_block(base + i - 4, 0), base + i, 0, item.blocks[127:0], 0, -1);
+    end
+    drain(20000);
+    check_counters("bank pattern, every fourth slot");
+
+    // Every slot with the one block that lands in bank 0
+    base = future_request(0);
+    for (int i = 0; i < 512; i++) begin
+      slot = future_slot(0);
+      mask = 4'b0001 << bank_zero_block(slot);
+      item = random_item(random_below(3), mask);
+      item.send = 4'd0;
+      desc_queue.push_back(item);
+      if (i % 2 == 1) begin
+        block = bank_zero_block((slot + SLOTS - 1) % SLOTS);
+        push_beat(base + i - 1, block, queued_block(base + i - 1, block), base + i, bank_zero_block(slot),
+                  item.blocks[128*bank_zero_block(slot) +: 128], 0, -1);
+      end
+    end
+    drain(20000);
+    check_counters("bank pattern, every slot into bank 0");
+
+    // Random masks, the two halves of a beat always in one bank, filter stalls
+    tex_mode = READY_RANDOM;
+    tex_ready_percent = 70;
+    base = future_request(0);
+    for (int i = 0; i < 512; i++) begin
+      slot = future_slot(0);
+      mask = random_mask_of(1 + random_below(4));
+      item = random_item(random_below(3), mask);
+      item.send = 4'd0;
+      desc_queue.push_back(item);
+      for (int b = 0; b < 4; b++)
+        if (mask[b]) begin
+          bank_requests[(b + slot) % 4].push_back(base + i);
+          bank_blocks[(b + slot) % 4].push_back(b);
+        end
+      for (int bank = 0; bank < 4; bank++)
+        while (bank_requests[bank].size() >= 2) begin
+          request = bank_requests[bank].pop_front();
+          block = bank_blocks[bank].pop_front();
+          other_request = bank_requests[bank].pop_front();
+          other_block = bank_blocks[bank].pop_front();
+          push_beat(request, block, queued_block(request, block), other_request, other_block,
+                    queued_block(other_request, other_block), 0, -1);
+        end
+    end
+    for (int bank = 0; bank < 4; bank++)
+      while (bank_requests[bank].size() > 0) begin
+        request = bank_requests[bank].pop_front();
+        block = bank_blocks[bank].pop_front();
+        push_beat(request, block, queued_block(request, block), -2, 0, '0, 0, -1);
+      end
+    drain(20000);
+  endtask
+
+  // Filter stalls at every phase of the pipeline, with all slots in use
+  task automatic test_stalls();
+    int tag = 0;
+    int base;
+    desc_item_t item;
+    int full_cycles = 0;
+    logic [31:0] status;
+
+    traffic_defaults();
+
+    // Fill every slot, then stall in patterns of 1 to 8 cycles
+    auto_traffic = 1;
+    auto_empty_percent = 0;
+    for (int i = 0; i < 200; i++)
+      tex_pattern.push_back(1'b0);
+    wait_cycles(200);
+    if (outstanding() < SLOTS)
+      fail($sformatf("stalls: only %0d slots in use after 200 stalled cycles", outstanding()));
+    for (int i = 0; i < 40; i++)
+      tex_pattern.push_back(1'b0);
+    read_register(ADDRESS_STATUS, status);
+    if (status[7:0] != 8'd128 || sampled_desc_ready)
+      fail($sformatf("stalls: STATUS reads %08h and desc_ready is %0d with every slot in use", status, sampled_desc_ready));
+    for (int low = 1; low <= 8; low++)
+      for (int high = 1; high <= 6; high++)
+        for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+          for (int i = 0; i < low; i++)
+            tex_pattern.push_back(1'b0);
+          for (int i = 0; i < high; i++)
+            tex_pattern.push_back(1'b1);
+        end
+    while (tex_pattern.size() > 0) begin
+      @(cycle_done);
+      if (!sampled_desc_ready && sampled_desc_valid)
+        full_cycles++;
+    end
+    if (full_cycles < 200)
+      fail($sformatf("stalls: descriptors waited for a free slot on only %0d cycles", full_cycles));
+
+    // Random stalls of 1 to 8 cycles, slots still full
+    for (int i = 0; i < 600; i++) begin
+      for (int k = random_below(8); k >= 0; k--)
+        tex_pattern.push_back(1'b0);
+      for (int k = random_below(3); k >= 0; k--)
+        tex_pattern.push_back(1'b1);
+      if (tex_pattern.size() > 64)
+        wait_cycles(32);
+    end
+    drain(20000);
+    check_counters("stalls with every slot in use");
+
+    // One stall of 1 to 8 cycles at each offset from the beat that completes three quads
+    for (int offset = 1; offset <= 14; offset++)
+      for (int length = 1; length <= 8; length++) begin
+        base = future_request(0);
+        for (int i = 0; i < 3; i++) begin
+          item = random_item(random_below(3), 4'b0001 << i);
+          item.send = 4'd0;
+          desc_queue.push_back(item);
+        end
+        wait_requests(base + 3, 100);
+        push_beat(base, 0, random_block(), base + 1, 1, random_block(), 0, -1);
+        push_beat(base + 2, 2, random_block(), -2, 0, '0, 0, ++tag);
+        stall_trigger_tag = tag;
+        stall_offset = offset;
+        stall_length = length;
+        drain(200);
+      end
+  endtask
+
+  // Dropped, mistagged and repeated blocks, reserved formats and bits
+  task automatic test_errors();
+    localparam int T = 32;
+    desc_item_t item;
+    desc_item_t filler;
+    int request;
+    int slot;
+    int tag = 100;
+    longint head_bound;
+    longint release_edge;
+    logic [127:0] first_copy;
+    logic [127:0] second_copy;
+
+    traffic_defaults();
+    set_timeout(T);
+
+    // A head slot with a block that never comes
+    request = future_request(0);
+    item = random_item(FORMAT_RGB8, 4'b0011);
+    item.send = 4'b0001;
+    desc_queue.push_back(item);
+    drain(400);
+    release_edge = requests[request].transfer_edge - requests[request].accept_edge;
+    $display("timeout: quad of the lone head slot left %0d cycles after its descriptor", release_edge);
+    if (release_edge < T || release_edge > T + 4 + 10)
+      fail($sformatf("timeout release %0d cycles after the descriptor, outside %0d to %0d", release_edge, T, T + 14));
+    check_counters("timeout of a lone slot");
+
+    // The same behind other slots, and slots behind it
+    for (int i = 0; i < 8; i++)
+      desc_queue.push_back(random_item(random_below(3), random_mask_of(1 + random_below(4))));
+    request = future_request(0);
+    item = random_item(FORMAT_RGBA8, 4'b1111);
+    item.send = 4'b0111;
+    desc_queue.push_back(item);
+    for (int i = 0; i < 8; i++)
+      desc_queue.push_back(random_item(random_below(3), random_mask_of(1 + random_below(4))));
+    drain(600);
+    head_bound = requests[request - 1].transfer_edge;
+    if (requests[request].accept_edge > head_bound)
+      head_bound = requests[request].accept_edge;
+    if (requests[request].transfer_edge < requests[request].accept_edge + T
+        || requests[request].transfer_edge > head_bound + T + 4 + 10)
+      fail($sformatf("timeout of slot %0d: left on edge %0d, head no later than edge %0d", requests[request].slot,
+                     requests[request].transfer_edge, head_bound));
+    check_counters("timeout behind other slots");
+
+    // Blocks for free slots, one and two to a beat
+    slot = future_slot(40);
+    push_slot_beat(2'b11, slot, 0, (slot + 1) % SLOTS, 3, ++tag);
+    push_slot_beat(2'b01, (slot + 2) % SLOTS, 1, 0, 0, ++tag);
+    push_slot_beat(2'b10, 0, 0, (slot + 3) % SLOTS, 2, ++tag);
+    push_slot_beat(2'b11, slot, 0, slot, 0, ++tag);
+    wait_beat(tag, 100);
+    drain(100);
+    check_counters("blocks for free slots");
+
+    // Blocks outside the mask, both halves and one
+    request = future_request(0);
+    item = random_item(FORMAT_RGB8, 4'b0001);
+    item.send = 4'd0;
+    desc_queue.push_back(item);
+    push_beat(request, 2, random_block(), request, 3, random_block(), 0, ++tag);
+    push_beat(request, 1, random_block(), request, 0, item.blocks[127:0], 0, ++tag);
+    drain(100);
+    check_counters("blocks outside the mask");
+
+    // Both halves carry the head slot's last block with different data, and half 0 counts
+    request = future_request(0);
+    item = random_item(FORMAT_RGBA8, 4'b0011);
+    item.send = 4'd0;
+    item.desc = whole_block_desc(FORMAT_RGBA8, 1);
+    item.desc[2] = 1'b1;
+    desc_queue.push_back(item);
+    first_copy = random_block();
+    second_copy = random_block();
+    push_beat(request, 0, item.blocks[127:0], -2, 0, '0, 0, ++tag);
+    push_beat(request, 1, first_copy, request, 1, second_copy, 0, ++tag);
+    drain(100);
+    if (requests[request].data[255:128] !== first_copy)
+      fail("repeat in one beat: the scoreboard did not keep half 0");
+
+    // Both halves repeat a block already stored
+    request = future_request(0);
+    item = random_item(FORMAT_RGB8, 4'b0101);
+    item.send = 4'd0;
+    desc_queue.push_back(item);
+    push_beat(request, 0, item.blocks[127:0], -2, 0, '0, 0, ++tag);
+    push_beat(request, 0, random_block(), request, 0, random_block(), 0, ++tag);
+    push_beat(request, 2, item.blocks[383:256], -2, 0, '0, 0, ++tag);
+    drain(100);
+
+    // A repeat in the next beat
+    request = future_request(0);
+    item = random_item(FORMAT_PUNCH, 4'b0111);
+    item.send = 4'd0;
+    item.desc[8:6] = 3'd0;
+    item.desc[11:9] = 3'd0;
+    desc_queue.push_back(item);
+    push_beat(request, 0, item.blocks[127:0], -2, 0, '0, 0, ++tag);
+    push_beat(-2, 0, '0, request, 0, random_block(), 0, ++tag);
+    push_beat(request, 1, item.blocks[255:128], request, 2, item.blocks[383:256], 0, ++tag);
+    drain(100);
+    check_counters("repeats in one beat and the next");
+
+    // A repeat while the first copy waits behind a burst into the same bank
+    for (int i = 0; i < 24; i++) begin
+      filler = random_item(random_below(3), 4'b0001 << bank_zero_block(future_slot(0)));
+      filler.send = 4'd0;
+      desc_queue.push_back(filler);
+    end
+    request = future_request(0);
+    slot = future_slot(0);
+    item = random_item(FORMAT_RGBA8, (4'b0001 << bank_zero_block(slot)) | (4'b0001 << ((bank_zero_block(slot) + 1) % 4)));
+    item.send = 4'd0;
+    desc_queue.push_back(item);
+    wait_requests(request + 1, 200);
+    for (int i = 0; i < 24; i += 2)
+      push_beat(request - 24 + i, lowest_block(desc_mask(requests[request - 24 + i].desc)), random_block(),
+                request - 23 + i, lowest_block(desc_mask(requests[request - 23 + i].desc)), random_block(), 0, ++tag);
+    push_beat(request, bank_zero_block(slot), item.blocks[128*bank_zero_block(slot) +: 128], -2, 0, '0, 0, ++tag);
+    push_beat(request, bank_zero_block(slot), random_block(), -2, 0, '0, 0, ++tag);
+    push_beat(-2, 0, '0, request, bank_zero_block(slot), random_block(), 0, ++tag);
+    push_beat(request, (bank_zero_block(slot) + 1) % 4, item.blocks[128*((bank_zero_block(slot) + 1) % 4) +: 128], -2, 0, '0,
+              0, ++tag);
+    drain(300);
+    check_counters("repeats while the first copy is queued");
+
+    // Reserved format and reserved bits
+    item = random_item(FORMAT_RESERVED, 4'b0101);
+    desc_queue.push_back(item);
+    desc_queue.push_back(random_item(FORMAT_RESERVED, 4'b0000));
+    for (int format = 0; format < 3; format++) begin
+      item = random_item(format, random_mask_of(1 + random_below(4)));
+      item.desc[63:60] = (format == 0) ? 4'h1 : (format == 1) ? 4'h8 : 4'hF;
+      desc_queue.push_back(item);
+    end
+    item = random_item(FORMAT_RESERVED, 4'b1010);
+    item.desc[63:60] = 4'h6;
+    desc_queue.push_back(item);
+    drain(200);
+    check_counters("reserved format and bits");
+
+    // Everything at once in random traffic
+    auto_traffic = 1;
+    ret_mode = RET_RANDOM;
+    ret_gap_percent = 10;
+    ret_single_percent = 30;
+    tex_mode = READY_RANDOM;
+    tex_ready_percent = 80;
+    auto_reserved_format_percent = 5;
+    auto_reserved_bits_percent = 5;
+    auto_mistag_percent = 10;
+    auto_repeat_percent = 10;
+    auto_free_slot_percent = 5;
+    auto_drop_percent = 3;
+    wait_quads(next_quad + 400, 20000);
+    drain(2000);
+    check_counters("random errors");
+    clear_counters();
+    set_timeout(0);
+  endtask
+
+  // A head slot times out, its block comes around the release, and the slot is reused
+  task automatic test_late_block();
+    localparam int T = 200;
+    desc_item_t head_item;
+    desc_item_t waiting_item;
+    int head;
+    int waiting;
+    int missing;
+    int tag;
+    longint start;
+    longint accepted;
+    logic [31:0] slot_errors;
+    logic [31:0] stored_blocks;
+    logic [31:0] timeouts;
+    string outcome;
+    int delays[5] = '{1, 2, 3, 9, 140};
+
+    traffic_defaults();
+    set_timeout(T);
+    for (int offset = -3; offset <= 9; offset++) begin
+      clear_counters();
+      tag = 1000 + offset;
+      head = future_request(0);
+      head_item = random_item(random_below(3), random_mask_of(1 + random_below(4)));
+      missing = lowest_block(desc_mask(head_item.desc));
+      head_item.send[missing] = 1'b0;
+      desc_queue.push_back(head_item);
+      for (int i = 0; i < SLOTS - 1; i++)
+        desc_queue.push_back(random_item(random_below(3), random_mask_of(1 + random_below(4))));
+      waiting = future_request(0);
+      waiting_item = random_item(random_below(3), 4'b0000);
+      waiting_item.desc = whole_block_desc(desc_format(waiting_item.desc), missing);
+      waiting_item.send = desc_mask(waiting_item.desc);
+      waiting_item.delay = delays[(offset + 3) % 5];
+      waiting_item.wait_tag = tag;
+      desc_queue.push_back(waiting_item);
+      wait_requests(head + 1, 100);
+      start = requests[head].accept_edge;
+      push_beat(head, missing, head_item.blocks[128*missing +: 128], -2, 0, '0, start + T + offset, tag);
+      wait_requests(waiting + 1, 2 * T + 400);
+      drain(2000);
+      accepted = beat_accept_edge[tag] - start - T;
+      read_register(ADDRESS_COUNTERS + 4*ERR_SLOT, slot_errors);
+      read_register(ADDRESS_COUNTERS + 4*BLOCKS, stored_blocks);
+      read_register(ADDRESS_COUNTERS + 4*TIMEOUTS, timeouts);
+      if (!requests[head].timed_out)
+        outcome = "stored, quad decoded";
+      else if (slot_errors == 0)
+        outcome = "stored, slot timed out";
+      else
+        outcome = "dropped as ERR_SLOT, slot timed out";
+      $display("late block: accepted at T + (%0d) after the head's descriptor: %s", accepted, outcome);
+      if (accepted >= 5 && (!requests[head].timed_out || slot_errors != 1))
+        fail($sformatf("late block accepted at T + (%0d), past the release bound, was not dropped as ERR_SLOT", accepted));
+      if (accepted <= -3 && slot_errors != 0)
+        fail($sformatf("block accepted at T + (%0d), before the timeout could release the slot, was dropped", accepted));
+      if (timeouts != 32'(requests[head].timed_out))
+        fail($sformatf("TIMEOUTS reads %0d for outcome '%s'", timeouts, outcome));
+      check_counters("late block");
+    end
+    set_timeout(0);
+  endtask
+
+  // Core reset alone in mid-traffic, swept over a window of cycles
+  task automatic test_core_reset();
+    logic [15:0] timeout;
+    logic [31:0] value;
+    logic [1:0] response;
+    int hold;
+    int tag = 2000;
+    int desc_tag;
+    longint read_edge;
+    logic [11:0] address;
+    logic [31:0] expected;
+    desc_item_t item;
+
+    for (int k = 0; k < 24; k++) begin
+      hold = (k % 4 == 3) ? 16 : 2 + k % 5;
+      timeout = 16'h3000 + 16'(k);
+      traffic_defaults();
+      set_timeout(timeout);
+
+      // Traffic with some of every error, then the reset
+      auto_traffic = 1;
+      auto_reserved_format_percent = 5;
+      auto_reserved_bits_percent = 5;
+      auto_mistag_percent = 5;
+      auto_repeat_percent = 5;
+      auto_free_slot_percent = 5;
+      ret_mode = RET_RANDOM;
+      ret_gap_percent = 20;
+      ret_single_percent = 30;
+      tex_mode = READY_RANDOM;
+      tex_ready_percent = 70;
+      wait_cycles(30 + k);
+      rst_n = 1'b0;
+      core_fall = edge_number;
+      read_edge = -1;
+      fork
+        begin
+          wait_cycles(hold);
+          rst_n = 1'b1;
+          core_rise = edge_number;
+        end
+        begin
+          wait_cycles(RESET_EDGE);
+          traffic_defaults();
+
+          // The first accesses after the reset, one of each port, wait in the queues
+          item = random_item(random_below(3), random_mask_of(1 + random_below(4)));
+          item.tag = ++tag;
+          desc_tag = tag;
+          desc_queue.push_back(item);
+          if (k % 2 == 0)
+            push_slot_beat(2'b00, 0, 0, 0, 0, ++tag);
+          else
+            push_slot_beat(2'b10, 0, 0, 64, 1, ++tag);
+
+          // One register read while the core domain is held in reset
+          if (hold > 10) begin
+            case ((k / 4) % 4)
+              0: address = ADDRESS_COUNTERS + 4*QUADS;
+              1: address = ADDRESS_STATUS;
+              2: address = ADDRESS_COUNTERS + 4*ERR_FORMAT;
+              default: address = ADDRESS_TIMEOUT;
+            endcase
+            expected = (address == ADDRESS_TIMEOUT) ? {16'd0, timeout} : 32'd0;
+            axi_read(address, 0, value, response);
+            read_edge = edge_number;
+            if (value !== expected || response !== OKAY)
+              fail($sformatf("register %03h reads %08h (response %0d) during the core reset, expected %08h", address,
+                             value, response, expected));
+          end
+        end
+      join
+      if (read_edge > core_rise + 3)
+        fail("the register read meant for the core reset ended after it");
+      while (edge_number < core_rise + 5)
+        @(cycle_done);
+      if (requests.size() == 0 || requests[0].tag != desc_tag || requests[0].accept_edge != core_rise + 4)
+        fail($sformatf("core reset ended on edge %0d: the first descriptor was not accepted on the next edge",
+                       core_rise + 3));
+      if (!beat_accept_edge.exists(tag) || beat_accept_edge[tag] != core_rise + 4)
+        fail($sformatf("core reset ended on edge %0d: the first return beat was not accepted on the next edge",
+                       core_rise + 3));
+
+      // Traffic after the reset, then every counter from zero
+      auto_traffic = 1;
+      auto_reserved_format_percent = 5;
+      ret_mode = RET_RANDOM;
+      tex_mode = READY_RANDOM;
+      tex_ready_percent = 70;
+      wait_cycles(40);
+      drain(2000);
+      check_counters($sformatf("after core reset %0d", k));
+      check_status_idle("STATUS after the core reset");
+      expect_register(ADDRESS_TIMEOUT, {16'd0, timeout}, "TIMEOUT kept through the core reset");
+    end
+    set_timeout(0);
+  endtask
+
+  // AXI reset alone in mid-traffic, swept over the phases of an AXI transfer
+  task automatic test_axi_reset();
+    logic [15:0] timeout;
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] reserved_count;
+    longint accepted_before;
+    int hold;
+    desc_item_t item;
+
+    traffic_defaults();
+    auto_traffic = 1;
+    ret_mode = RET_RANDOM;
+    ret_gap_percent = 10;
+    ret_single_percent = 20;
+    tex_mode = READY_RANDOM;
+    tex_ready_percent = 80;
+    for (int k = 0; k < 16; k++) begin
+      hold = 2 + k % 4;
+      timeout = 16'h1000 + 16'(k);
+      set_timeout(timeout);
+
+      // ERR_RESERVED gets a count that nothing else changes
+      for (int i = 0; i <= k % 3; i++) begin
+        item = random_item(random_below(3), random_mask_of(1 + random_below(4)));
+        item.desc[63:60] = 4'(1 + i);
+        desc_queue.push_back(item);
+      end
+      wait_cycles(20);
+      reserved_count = 32'(counter_low[ERR_RESERVED]);
+
+      // A counter clear and a read in flight when the reset comes
+      accepted_before = axi_write_accept_edge;
+      fork
+        axi_write(ADDRESS_COUNTERS + 4*ERR_RESERVED, $urandom, 4'hF, k % 3, k % 2, 2, write_response);
+        begin
+          axi_read(ADDRESS_TIMEOUT, 1 + k % 3, value, read_response);
+          if (read_response === OKAY && value !== {16'd0, timeout})
+            fail($sformatf("TIMEOUT reads %08h before the AXI reset, expected %08h", value, timeout));
+        end
+        begin
+          wait_cycles(k);
+          axi_rst_n = 1'b0;
+          axi_fall = axi_edge_number;
+        end
+      join
+      while (axi_edge_number < axi_fall + RESET_EDGE + hold)
+        @(axi_done);
+      if (axi_write_accept_edge != accepted_before) begin
+        clear_expected(ERR_RESERVED);
+        reserved_count = 0;
+      end
+      axi_rst_n = 1'b1;
+      axi_rise = axi_edge_number;
+      while (axi_edge_number < axi_rise + 3)
+        @(axi_done);
+
+      // A write and a read of TIMEOUT in the first cycle after the reset
+      axi_abort = 0;
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = ADDRESS_TIMEOUT;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'h0000_5500;
+      s_axi_wstrb = 4'b0011;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDRESS_TIMEOUT;
+      @(axi_done);
+      if (!(axi_aw_done && axi_w_done && axi_ar_done))
+        fail($sformatf("AXI reset ended on axi edge %0d: aw %0d w %0d ar %0d on the next edge", axi_rise + 3, axi_aw_done,
+                       axi_w_done, axi_ar_done));
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      while (axi_writes_open > 0 || axi_reads_open > 0) begin
+        @(axi_done);
+        if (axi_r_done && (axi_r_data !== 32'd0 || axi_r_resp !== OKAY))
+          fail($sformatf("TIMEOUT read on the edge of its write after the AXI reset: %08h, expected 0", axi_r_data));
+        if (axi_b_done && axi_b_resp !== OKAY)
+          fail("TIMEOUT write after the AXI reset answered an error");
+      end
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      wait_cycles(4);
+      timeout_value = 16'h5500;
+      expect_register(ADDRESS_TIMEOUT, 32'h0000_5500, "TIMEOUT written after the AXI reset");
+      expect_register(ADDRESS_COUNTERS + 4*ERR_RESERVED, reserved_count, "ERR_RESERVED through the AXI reset");
+    end
+    drain(3000);
+    set_timeout(0);
+  endtask
+
+  // Every register and the AXI4-Lite rules
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [1:0] response;
+    logic [11:0] unmapped[5] = '{12'h034, 12'h038, 12'h100, 12'h800, 12'hFFC};
+    int base;
+    int tag = 3000;
+    desc_item_t item;
+    bit aligned;
+    longint write_edge;
+    longint read_edge;
+    longint stall_end;
+    longint count_low;
+    longint count_high;
+
+    traffic_defaults();
+
+    // Constant registers, and writes to them ignored
+    expect_register(ADDRESS_ID, 32'h5444_5201, "ID");
+    expect_register(ADDRESS_CONFIG, {16'd0, 8'd128, 8'(LANES)}, "CONFIG");
+    for (int i = 0; i < 4; i++) begin
+      expect_register(ADDRESS_ID | 12'(i), 32'h5444_5201, "ID with address bits 1:0 set");
+      expect_register(ADDRESS_CONFIG | 12'(i), {16'd0, 8'd128, 8'(LANES)}, "CONFIG with address bits 1:0 set");
+    end
+    write_register(ADDRESS_ID, 32'hFFFF_FFFF);
+    write_register(ADDRESS_CONFIG, 32'h0000_0000);
+    write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_ID, 32'h5444_5201, "ID after a write");
+    expect_register(ADDRESS_CONFIG, {16'd0, 8'd128, 8'(LANES)}, "CONFIG after a write");
+    check_status_idle("STATUS after a write");
+
+    // TIMEOUT and its strobes
+    expect_register(ADDRESS_TIMEOUT, 32'd0, "TIMEOUT after reset");
+    write_register(ADDRESS_TIMEOUT, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_FFFF, "TIMEOUT bits 31:16");
+    axi_write(ADDRESS_TIMEOUT, 32'h1234_5678, 4'b0001, TOGETHER, 0, 0, response);
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_FF78, "TIMEOUT with strobe 0001");
+    axi_write(ADDRESS_TIMEOUT, 32'h9876_AB00, 4'b0010, TOGETHER, 0, 0, response);
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_AB78, "TIMEOUT with strobe 0010");
+    axi_write(ADDRESS_TIMEOUT, 32'hFFFF_0000, 4'b1100, TOGETHER, 0, 0, response);
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_AB78, "TIMEOUT with strobe 1100");
+    axi_write(ADDRESS_TIMEOUT | 12'h3, 32'h0000_0000, 4'b0000, TOGETHER, 0, 0, response);
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_AB78, "TIMEOUT with no strobe");
+    axi_write(ADDRESS_TIMEOUT | 12'h2, 32'h0000_4321, 4'b1111, TOGETHER, 0, 0, response);
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_4321, "TIMEOUT written at offset 0x00A");
+
+    // Address and data in either order, and slow response handshakes
+    for (int order = TOGETHER; order <= DATA_FIRST; order++)
+      for (int gap = 0; gap < 3; gap++)
+        for (int delay = 0; delay < 3; delay++) begin
+          value = 32'(16'($urandom));
+          axi_write(ADDRESS_TIMEOUT, value, 4'hF, order, 2 * gap, 3 * delay, response);
+          if (response !== OKAY)
+            fail($sformatf("TIMEOUT write (order %0d) answered %0d", order, response));
+          axi_read(ADDRESS_TIMEOUT, 2 * delay + gap, previous, response);
+          if (previous !== value || response !== OKAY)
+            fail($sformatf("TIMEOUT reads %08h after a write of %08h (order %0d gap %0d)", previous, value, order, gap));
+        end
+    set_timeout(0);
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, TOGETHER, 0, i, response);
+      if (response !== SLVERR)
+        fail($sformatf("write to unmapped %03h answered %0d", unmapped[i], response));
+      axi_read(unmapped[i], i, value, response);
+      if (response !== SLVERR || value !== 32'd0)
+        fail($sformatf("read of unmapped %03h gave %08h and response %0d", unmapped[i], value, response));
+    end
+
+    // STATUS with slots waiting for blocks
+    base = future_request(0);
+    for (int i = 0; i < 5; i++) begin
+      item = random_item(random_below(3), random_mask_of(1 + random_below(4)));
+      item.send = 4'd0;
+      desc_queue.push_back(item);
+    end
+    wait_requests(base + 5, 100);
+    wait_cycles(10);
+    expect_register(ADDRESS_STATUS, {17'd0, 7'(requests[base].slot), 8'd5}, "STATUS with five slots waiting");
+    for (int i = 0; i < 5; i++)
+      for (int b = 0; b < 4; b++)
+        if (desc_mask(requests[base + i].desc) & (4'b0001 << b))
+          push_beat(base + i, b, random_block(), -2, 0, '0, 0, -1);
+    drain(200);
+    check_status_idle("STATUS after the five slots left");
+
+    // Events for every counter, then each clear alone
+    set_timeout(24);
+    item = random_item(FORMAT_RESERVED, 4'b0011);
+    item.desc[63:60] = 4'h2;
+    item.mistags = 1;
+    item.repeats = 1;
+    desc_queue.push_back(item);
+    item = random_item(FORMAT_RGB8, 4'b0110);
+    item.send = 4'b0010;
+    desc_queue.push_back(item);
+    push_slot_beat(2'b11, future_slot(50), 0, future_slot(51), 1, ++tag);
+    for (int i = 0; i < 20; i++)
+      tex_pattern.push_back(1'b0);
+    drain(300);
+    set_timeout(0);
+    check_counters("every counter");
+    for (int c = 0; c < COUNTERS; c++) begin
+      axi_write(ADDRESS_COUNTERS + 12'(4*c), $urandom, 4'(c), TOGETHER, 0, 0, response);
+      if (response !== OKAY)
+        fail($sformatf("clear of %s answered %0d", counter_name(c), response));
+      clear_expected(c);
+      check_counters($sformatf("after the clear of %s", counter_name(c)));
+    end
+
+    // A read and a write of one register completing on one edge
+    set_timeout(16'h1111);
+    aligned = 0;
+    for (int attempt = 0; attempt < 6 && !aligned; attempt++) begin
+      previous = {16'd0, timeout_value};
+      value = 32'h2000 + 32'(attempt);
+      @(axi_done);
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = ADDRESS_TIMEOUT;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      if (attempt % 3 == 0) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = ADDRESS_TIMEOUT;
+      end
+      write_edge = -1;
+      read_edge = -1;
+      for (int wait_count = 0; wait_count < 20 && (write_edge < 0 || read_edge < 0); wait_count++) begin
+        @(axi_done);
+        if (axi_aw_done)
+          s_axi_awvalid = 1'b0;
+        if (axi_w_done)
+          s_axi_wvalid = 1'b0;
+        if (axi_ar_done) begin
+          s_axi_arvalid = 1'b0;
+          read_edge = edge_number;
+        end
+        if (!s_axi_awvalid && !s_axi_wvalid && write_edge < 0)
+          write_edge = edge_number;
+        if (wait_count + 1 == attempt % 3) begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = ADDRESS_TIMEOUT;
+        end
+      end
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      while (axi_writes_open > 0 || axi_reads_open > 0) begin
+        @(axi_done);
+        if (axi_r_done && read_edge == write_edge) begin
+          aligned = 1;
+          if (axi_r_data !== previous)
+            fail($sformatf("read on the edge of a write to TIMEOUT returned %08h, expected the old %08h", axi_r_data,
+                           previous));
+        end
+      end
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      wait_cycles(4);
+      timeout_value = 16'(value);
+    end
+    if (!aligned)
+      fail("no read of TIMEOUT completed on the edge of a write to it");
+    expect_register(ADDRESS_TIMEOUT, value, "TIMEOUT after the read on its write edge");
+    set_timeout(0);
+
+    // The same for a counter, whose read returns the count before the clear
+    desc_queue.push_back(random_item(FORMAT_RESERVED, 4'b0000));
+    desc_queue.push_back(random_item(FORMAT_RESERVED, 4'b0000));
+    drain(100);
+    aligned = 0;
+    @(axi_done);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = ADDRESS_COUNTERS + 4*ERR_FORMAT;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = $urandom;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDRESS_COUNTERS + 4*ERR_FORMAT;
+    write_edge = -1;
+    read_edge = -1;
+    for (int wait_count = 0; wait_count < 20 && (write_edge < 0 || read_edge < 0); wait_count++) begin
+      @(axi_done);
+      if (axi_aw_done)
+        s_axi_awvalid = 1'b0;
+      if (axi_w_done)
+        s_axi_wvalid = 1'b0;
+      if (axi_ar_done) begin
+        s_axi_arvalid = 1'b0;
+        read_edge = edge_number;
+      end
+      if (!s_axi_awvalid && !s_axi_wvalid && write_edge < 0)
+        write_edge = edge_number;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while (axi_writes_open > 0 || axi_reads_open > 0) begin
+      @(axi_done);
+      if (axi_r_done && read_edge == write_edge && axi_r_data !== 32'(counter_low[ERR_FORMAT]))
+        fail($sformatf("ERR_FORMAT read on the edge of its clear returned %0d, expected %0d", axi_r_data,
+                       counter_low[ERR_FORMAT]));
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    clear_expected(ERR_FORMAT);
+    if (read_edge != write_edge)
+      $display("note: the ERR_FORMAT read and clear completed on edges %0d and %0d", read_edge, write_edge);
+    wait_cycles(4);
+    check_counters("after the clear of ERR_FORMAT");
+
+    // A clear while STALLS counts every cycle
+    base = future_request(0);
+    desc_queue.push_back(random_item(FORMAT_RGB8, 4'b0000));
+    for (int i = 0; i < 400; i++)
+      tex_pattern.push_back(1'b0);
+    wait_cycles(20);
+    if (!sampled_tex_valid)
+      fail("STALLS: no quad offered to the stalled filter");
+    axi_write(ADDRESS_COUNTERS + 4*STALLS, 32'd0, 4'hF, TOGETHER, 0, 0, response);
+    wait_cycles(10);
+    stall_end = edge_number + 1;
+    tex_pattern.delete();
+    wait_cycles(4);
+    count_low = stall_end - bvalid_rise_edge + 1;
+    count_high = stall_end - axi_write_accept_edge + 1;
+    read_register(ADDRESS_COUNTERS + 4*STALLS, value);
+    if (longint'(value) < count_low || longint'(value) > count_high)
+      fail($sformatf("STALLS clear accepted on edge %0d, B on edge %0d, stalls to edge %0d: reads %0d, expected %0d to %0d",
+                     axi_write_accept_edge, bvalid_rise_edge, stall_end, value, count_low, count_high));
+    counter_low[STALLS] = value;
+    counter_high[STALLS] = value;
+    check_counters("after the clear of STALLS");
+  endtask
+
+  // The ETC2 and EAC vectors of the reference model, sent through the top in memory byte order
+  task automatic test_vectors();
+    localparam string FILE = "tests/cases/etc2_vectors.hex";
+    localparam int LIMIT = 1024;
+    logic [643:0] vectors[LIMIT];
+    int count = 0;
+    int file;
+    int format;
+    int base;
+    int column;
+    int row;
+    int modes[5] = '{0, 0, 0, 0, 0};
+    logic [127:0] block;
+    logic [31:0] texel;
+    logic [31:0] expected;
+    logic [511:0] seen;
+    desc_item_t item;
+
+    traffic_defaults();
+    ret_mode = RET_OFF;
+    file = $fopen(FILE, "r");
+    if (file == 0) begin
+      fail($sformatf("vectors: cannot open %s", FILE));
+      return;
+    end
+    $fclose(file);
+
+    // Unread entries keep format 15, which no vector has
+    for (int i = 0; i < LIMIT; i++)
+      vectors[i] = {644{1'b1}};
+    $readmemh(FILE, vectors);
+    while (count < LIMIT && vectors[count][643:640] != 4'hF)
+      count++;
+    if (count == 0) begin
+      fail($sformatf("vectors: no vector read from %s", FILE));
+      return;
+    end
+
+    // The bench's own decoder against the file
+    for (int v = 0; v < count; v++) begin
+      format = int'(vectors[v][643:640]);
+      for (int k = 0; k < 16; k++)
+        block[8*k +: 8] = vectors[v][639 - 8*k -: 8];
+      if (format == FORMAT_RGB8 || format == FORMAT_PUNCH)
+        modes[etc2_mode(block_word(block, 0), format == FORMAT_PUNCH)]++;
+      else if (format == FORMAT_RGBA8)
+        modes[etc2_mode(block_word(block, 1), 1'b0)]++;
+      for (int y = 0; y < 4; y++)
+        for (int x = 0; x < 4; x++) begin
+          expected = vectors[v][511 - 32*(4*y + x) -: 32];
+          texel = block_texel(format, block, x, y);
+          if (texel !== expected)
+            fail($sformatf("vectors: reference decoder gives %08h for texel (%0d, %0d) of vector %0d, the file %08h", texel,
+                           x, y, v, expected));
+        end
+    end
+    $display("vectors: %0d blocks, modes individual %0d, differential %0d, T %0d, H %0d, planar %0d", count, modes[0],
+             modes[1], modes[2], modes[3], modes[4]);
+
+    // Every vector as its own descriptor reading all 16 texels, two blocks a beat
+    base = future_request(0);
+    for (int v = 0; v < count; v++) begin
+      format = int'(vectors[v][643:640]);
+      for (int k = 0; k < 16; k++)
+        block[8*k +: 8] = vectors[v][639 - 8*k -: 8];
+      item = random_item(format, 4'd0);
+      item.desc = whole_block_desc(format, v % 4);
+      item.send = 4'd0;
+      item.blocks[128*(v % 4) +: 128] = block;
+      desc_queue.push_back(item);
+      if (v % 2 == 1)
+        push_beat(base + v - 1, (v - 1) % 4, queued_block(base + v - 1, (v - 1) % 4), base + v, v % 4, block, 0, -1);
+      else if (v == count - 1)
+        push_beat(base + v, v % 4, block, -2, 0, '0, 0, -1);
+    end
+    drain(20 * count + 200);
+
+    // The quads against the file
+    for (int v = 0; v < count && base + v < requests.size(); v++) begin
+      seen = requests[base + v].quad;
+      for (int i = 0; i < 16; i++) begin
+        column = whole_block_column(i);
+        row = whole_block_row(i);
+        expected = vectors[v][511 - 32*(4*row + column) -: 32];
+        if (seen[32*i +: 32] !== expected)
+          fail($sformatf("vectors: vector %0d texel (%0d, %0d) left as %08h, the file gives %08h", v, column, row,
+                         seen[32*i +: 32], expected));
+      end
+    end
+  endtask
+
+  // Random traffic of every kind
+  task automatic test_random();
+    traffic_defaults();
+    auto_traffic = 1;
+    ret_mode = RET_RANDOM;
+    ret_gap_percent = 20;
+    ret_single_percent = 30;
+    desc_gap_percent = 10;
+    tex_mode = READY_RANDOM;
+    tex_ready_percent = 75;
+    auto_reserved_format_percent = 2;
+    auto_reserved_bits_percent = 2;
+    auto_mistag_percent = 3;
+    auto_repeat_percent = 3;
+    auto_free_slot_percent = 2;
+    auto_delay_spread = 8;
+    wait_quads(next_quad + 1200, 30000);
+
+    // Returns faster than the filter takes quads
+    ret_gap_percent = 0;
+    desc_gap_percent = 0;
+    tex_ready_percent = 30;
+    wait_quads(next_quad + 800, 30000);
+    drain(5000);
+    check_counters("random traffic");
+
+    // Dropped blocks with the timeout on
+    set_timeout(48);
+    auto_traffic = 1;
+    tex_ready_percent = 85;
+    ret_gap_percent = 10;
+    auto_drop_percent = 3;
+    wait_quads(next_quad + 600, 30000);
+    drain(5000);
+    check_counters("random traffic with timeouts");
+    set_timeout(0);
+  endtask
