@@ -602,9 +602,10 @@ module bismite_tdr_tb;
     next_quad++;
     count_exact(QUADS);
 
-    // Latency of a slot that was the oldest in use when its last block came
+    // Latency of a slot whose last block, not the quads ahead of it, decided when it left. The quad ahead must
+    // have left early enough for this one to follow it at the interface's rate of one quad every 16 / LANES cycles.
     if (certain && mask != 4'd0 && requests[n].complete_edge >= 0 && !requests[n].timed_out
-        && (n == 0 || requests[n-1].transfer_edge <= requests[n].complete_edge)
+        && (n == 0 || requests[n-1].transfer_edge <= requests[n].complete_edge + LATENCY_BOUND - 16 / LANES)
         && last_tex_ready_low < requests[n].complete_edge - 2) begin
       latency = int'(edge_number - requests[n].complete_edge);
       latency_samples++;
