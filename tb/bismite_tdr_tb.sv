@@ -370,6 +370,8 @@ module bismite_tdr_tb;
   longint axi_read_accept_edge = -1;
   int axi_pending_aw = 0;
   int axi_pending_w = 0;
+  bit axi_write_completed = 0;
+  bit axi_read_completed = 0;
 
   // Counters and slot table back to their reset state
   function automatic void reset_core_model();
@@ -1125,7 +1127,8 @@ module bismite_tdr_tb;
     bit data_done = 0;
     int waited = 0;
     int held = 0;
-    response = 2'bxx;
+    response = 2'b11;
+    axi_write_completed = 0;
     @(axi_done);
     if (axi_abort)
       return;
@@ -1194,14 +1197,16 @@ module bismite_tdr_tb;
     end
     s_axi_bready = 1'b0;
     response = axi_b_resp;
+    axi_write_completed = 1;
   endtask
 
   task automatic axi_read(input logic [11:0] address, input int rready_delay, output logic [31:0] data,
                           output logic [1:0] response);
     int waited = 0;
     int held = 0;
-    data = 'x;
-    response = 2'bxx;
+    data = '0;
+    response = 2'b11;
+    axi_read_completed = 0;
     @(axi_done);
     if (axi_abort)
       return;
@@ -1241,6 +1246,7 @@ module bismite_tdr_tb;
     s_axi_rready = 1'b0;
     data = axi_r_data;
     response = axi_r_resp;
+    axi_read_completed = 1;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);

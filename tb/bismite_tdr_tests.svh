@@ -643,10 +643,14 @@
       // A counter clear and a read in flight when the reset comes
       accepted_before = axi_write_accept_edge;
       fork
-        axi_write(ADDRESS_COUNTERS + 4*ERR_RESERVED, $urandom, 4'hF, k % 3, k % 2, 2, write_response);
+        begin
+          axi_write(ADDRESS_COUNTERS + 4*ERR_RESERVED, $urandom, 4'hF, k % 3, k % 2, 2, write_response);
+          if (axi_write_completed && write_response !== OKAY)
+            fail($sformatf("ERR_RESERVED clear before the AXI reset answered %0d", write_response));
+        end
         begin
           axi_read(ADDRESS_TIMEOUT, 1 + k % 3, value, read_response);
-          if (read_response === OKAY && value !== {16'd0, timeout})
+          if (axi_read_completed && (read_response !== OKAY || value !== {16'd0, timeout}))
             fail($sformatf("TIMEOUT reads %08h before the AXI reset, expected %08h", value, timeout));
         end
         begin
