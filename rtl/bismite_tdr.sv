@@ -76,8 +76,7 @@ module bismite_tdr
   logic [BANKS-1:0]              write_enable;
   logic [BANKS*SLOT_BITS-1:0]    write_address;
   logic [BANKS*BLOCK_BITS-1:0]   write_data;
-  logic [BANKS-1:0]              arrive;
-  logic [BANKS*SLOT_BITS-1:0]    arrive_slot;
+  logic                          head_queued;
 
   logic                          read_enable;
   logic [SLOT_BITS-1:0]          read_address;
@@ -164,8 +163,7 @@ module bismite_tdr
     .write_enable     (write_enable),
     .write_address    (write_address),
     .write_data       (write_data),
-    .arrive           (arrive),
-    .arrive_slot      (arrive_slot),
+    .head_queued      (head_queued),
     .count_err_slot   (count_err_slot),
     .count_err_mask   (count_err_mask),
     .count_err_repeat (count_err_repeat),
@@ -188,8 +186,7 @@ module bismite_tdr
     .check_received (check_received),
     .receive        (receive),
     .head           (head),
-    .arrive         (arrive),
-    .arrive_slot    (arrive_slot),
+    .head_queued    (head_queued),
     .timeout_cycles (timeout_cycles),
     .advance        (advance),
     .read_enable    (read_enable),

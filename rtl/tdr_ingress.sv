@@ -37,9 +37,8 @@ module tdr_ingress
   output logic [BANKS*SLOT_BITS-1:0]    write_address,
   output logic [BANKS*BLOCK_BITS-1:0]   write_data,
 
-  // copy of the write registers, for the arrival bits
-  output logic [BANKS-1:0]              arrive,
-  output logic [BANKS*SLOT_BITS-1:0]    arrive_slot,
+  // a block of the head slot waits in a queue
+  output logic                          head_queued,
 
   // event counts
   output logic [1:0]                    count_err_slot,
@@ -57,12 +56,8 @@ module tdr_ingress
     return width;
   endfunction
 
-  // An incoming block takes a free entry before the bank's winner leaves, and the ready rule
-  // lets queued plus incoming blocks reach the depth plus one within a cycle, so each queue
-  // has one entry more than the depth.
   localparam int DEPTH = WRITE_QUEUE_DEPTH;
-  localparam int ENTRIES = WRITE_QUEUE_DEPTH + 1;
-  localparam int COUNT_BITS = bits_for(ENTRIES + 2);
+  localparam int COUNT_BITS = bits_for(DEPTH + 2);
 
   logic [1:0]                 present;
   logic [2*BLOCK_BITS-1:0]    beat_data;
@@ -79,6 +74,7 @@ module tdr_ingress
   logic [1:0]                 error_repeat;
   logic [1:0]                 good;
   logic [BANKS-1:0]           room;
+  logic [BANKS-1:0]           head_waiting;
 
   // Ingress register. The tags and data load on every edge, since the beat is used up in the
   // cycle after it arrives, and only the present bits need the handshake.
@@ -137,21 +133,22 @@ module tdr_ingress
   // one write queue per bank
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic [1:0]                 incoming;
-    logic [1:0]                 candidate;
-    logic [ENTRIES-1:0]         valid;
-    logic [ENTRIES-1:0]         valid_next;
-    logic [SLOT_BITS-1:0]       entry_slot [ENTRIES];
-    logic [BLOCK_BITS-1:0]      entry_data [ENTRIES];
-    logic [SLOT_BITS-1:0]       entry_age [ENTRIES];
-    logic [1:0]                 entry_first [ENTRIES];
-    logic [ENTRIES-1:0]         entry_older [ENTRIES];
-    logic [ENTRIES-1:0]         order [ENTRIES];
-    logic [ENTRIES-1:0]         free_first;
-    logic [ENTRIES-1:0]         free_second;
-    logic [ENTRIES-1:0]         load_half0;
-    logic [ENTRIES-1:0]         load_half1;
-    logic [ENTRIES-1:0]         load;
-    logic [ENTRIES-1:0]         best;
+    logic [DEPTH-1:0]           valid;
+    logic [DEPTH-1:0]           valid_next;
+    logic [SLOT_BITS-1:0]       entry_slot [DEPTH];
+    logic [BLOCK_BITS-1:0]      entry_data [DEPTH];
+    logic [SLOT_BITS-1:0]       entry_age [DEPTH];
+    logic [1:0]                 entry_first [DEPTH];
+    logic [DEPTH-1:0]           entry_older [DEPTH];
+    logic [DEPTH-1:0]           order [DEPTH];
+    logic [DEPTH-1:0]           free_first;
+    logic [DEPTH-1:0]           free_second;
+    logic [DEPTH-1:0]           target_first;
+    logic [DEPTH-1:0]           target_second;
+    logic [DEPTH-1:0]           load_half0;
+    logic [DEPTH-1:0]           load_half1;
+    logic [DEPTH-1:0]           load;
+    logic [DEPTH-1:0]           best;
     logic                       best_valid;
     logic [1:0]                 best_first;
     logic [SLOT_BITS-1:0]       best_slot;
@@ -165,15 +162,12 @@ module tdr_ingress
 
     assign incoming[0] = present[0] & (half_bank[0] == k);
     assign incoming[1] = present[1] & (half_bank[1] == k);
-    assign candidate = incoming & good;
 
-    // Free entries for the incoming blocks. Targets come from the present bits alone, so the
-    // entry clock gates see an early enable, and an entry whose block wins or is dropped simply
-    // stays invalid.
+    // free entries
     always_comb begin
       free_first = '0;
       free_second = '0;
-      for (int j = 0; j < ENTRIES; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         if (!valid[j] && free_first == '0) begin
           free_first[j] = 1'b1;
         end else if (!valid[j] && free_second == '0) begin
@@ -182,12 +176,17 @@ module tdr_ingress
       end
     end
 
-    assign load_half0 = incoming[0] ? free_first : '0;
-    assign load_half1 = incoming[1] ? (incoming[0] ? free_second : free_first) : '0;
+    // A block that finds no free entry takes the entry of the oldest queued block, which then
+    // leaves for the write register on the same edge. The ready rule lets the queued and the
+    // incoming blocks exceed the depth by one only within the cycle, so this always holds.
+    assign target_first = (free_first != '0) ? free_first : best;
+    assign target_second = (free_second != '0) ? free_second : best;
+    assign load_half0 = queue_half[0] ? target_first : '0;
+    assign load_half1 = queue_half[1] ? (queue_half[0] ? target_second : target_first) : '0;
     assign load = load_half0 | load_half1;
 
     // entries
-    for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+    for (genvar j = 0; j < DEPTH; j++) begin : g_entry
       logic                  entry_clk;
       logic [SLOT_BITS-1:0]  slot;
       logic [BLOCK_BITS-1:0] data;
@@ -207,15 +206,15 @@ module tdr_ingress
       assign entry_slot[j] = slot;
       assign entry_data[j] = data;
       assign entry_age[j] = entry_slot[j] - head;
-      assign entry_first[j][0] = entry_age[j] < half_age[0];
-      assign entry_first[j][1] = entry_age[j] < half_age[1];
+      assign entry_first[j][0] = entry_age[j] <= half_age[0];
+      assign entry_first[j][1] = entry_age[j] <= half_age[1];
     end
 
     // Age order of the entries. The head never passes a queued block's slot, so the order of
     // two entries found when the younger one loads stays right while both wait.
     always_ff @(posedge clk) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = i + 1; j < ENTRIES; j++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = i + 1; j < DEPTH; j++) begin
           if (load[i] && load[j]) begin
             entry_older[i][j] <= load_half0[i] ? half0_first : !half0_first;
           end else if (load[j]) begin
@@ -228,8 +227,8 @@ module tdr_ingress
     end
 
     always_comb begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = 0; j < ENTRIES; j++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = 0; j < DEPTH; j++) begin
           if (i < j) begin
             order[i][j] = entry_older[i][j];
           end else if (i > j) begin
@@ -243,9 +242,9 @@ module tdr_ingress
 
     // oldest queued block
     always_comb begin
-      for (int j = 0; j < ENTRIES; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         best[j] = valid[j];
-        for (int i = 0; i < ENTRIES; i++) begin
+        for (int i = 0; i < DEPTH; i++) begin
           if (i != j && valid[i] && !order[j][i]) begin
             best[j] = 1'b0;
           end
@@ -257,7 +256,7 @@ module tdr_ingress
       best_slot = '0;
       best_data = '0;
       best_first = 2'b00;
-      for (int j = 0; j < ENTRIES; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         best_slot = best_slot | ({SLOT_BITS{best[j]}} & entry_slot[j]);
         best_data = best_data | ({BLOCK_BITS{best[j]}} & entry_data[j]);
         best_first = best_first | ({2{best[j]}} & entry_first[j]);
@@ -266,13 +265,17 @@ module tdr_ingress
 
     assign best_valid = |valid;
 
-    // oldest of the queue and the incoming blocks
-    assign win_entry = best_valid & (~candidate[0] | best_first[0]) & (~candidate[1] | best_first[1]);
-    assign win_half[0] = candidate[0] & ~(best_valid & best_first[0]) & (~candidate[1] | half0_first);
-    assign win_half[1] = candidate[1] & ~(best_valid & best_first[1]) & (~candidate[0] | ~half0_first);
-    assign queue_half = candidate & ~win_half;
+    // Oldest of the queue and the incoming blocks. The choice takes the incoming blocks before
+    // their tag check, to keep the check off the select path, and a chosen block that fails the
+    // check leaves the bank without a write in that cycle. A block of the head slot still never
+    // waits: only a block of an open slot can be as old, and in its bank that is a repeat of it,
+    // which loses the tie.
+    assign win_entry = best_valid & (~incoming[0] | best_first[0]) & (~incoming[1] | best_first[1]);
+    assign win_half[0] = incoming[0] & ~(best_valid & best_first[0]) & (~incoming[1] | half0_first);
+    assign win_half[1] = incoming[1] & ~(best_valid & best_first[1]) & (~incoming[0] | ~half0_first);
+    assign queue_half = incoming & good & ~win_half;
 
-    assign write_enable[k] = win_entry | win_half[0] | win_half[1];
+    assign write_enable[k] = win_entry | (win_half[0] & good[0]) | (win_half[1] & good[1]);
     assign write_address[SLOT_BITS*k +: SLOT_BITS] = ({SLOT_BITS{win_entry}} & best_slot)
                                                    | ({SLOT_BITS{win_half[0]}} & half_slot[0])
                                                    | ({SLOT_BITS{win_half[1]}} & half_slot[1]);
@@ -281,9 +284,7 @@ module tdr_ingress
                                                   | ({BLOCK_BITS{win_half[1]}} & half_data[1]);
 
     // entry valid bits
-    assign valid_next = (valid & ~({ENTRIES{win_entry}} & best))
-                      | (load_half0 & {ENTRIES{queue_half[0]}})
-                      | (load_half1 & {ENTRIES{queue_half[1]}});
+    assign valid_next = (valid & ~({DEPTH{win_entry}} & best)) | load;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -297,7 +298,7 @@ module tdr_ingress
     always_comb begin
       queued = '0;
       queued_next = '0;
-      for (int j = 0; j < ENTRIES; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         queued = queued + valid[j];
         queued_next = queued_next + valid_next[j];
       end
@@ -309,26 +310,24 @@ module tdr_ingress
     // queue overflow
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!incoming[0] || load_half0 != '0);
-        assert (!incoming[1] || load_half1 != '0);
+        assert ((load & valid & ~({DEPTH{win_entry}} & best)) == '0);
         assert (queued_next <= COUNT_BITS'(DEPTH));
         assert ((win_entry + win_half[0] + win_half[1]) <= 1);
       end
     end
 
-    // copy of the write register
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        arrive[k] <= 1'b0;
-      end else begin
-        arrive[k] <= write_enable[k];
+    // blocks of the head slot
+    always_comb begin
+      head_waiting[k] = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (valid[j] && entry_slot[j] == head) begin
+          head_waiting[k] = 1'b1;
+        end
       end
     end
-
-    always_ff @(posedge clk) begin
-      arrive_slot[SLOT_BITS*k +: SLOT_BITS] <= write_address[SLOT_BITS*k +: SLOT_BITS];
-    end
   end
+
+  assign head_queued = |head_waiting;
 
   always_ff @(posedge clk) begin
     ret_ready <= !reset_pending && (&room);

@@ -18,8 +18,8 @@ package tdr_pkg;
   localparam int BLOCK_BITS = 128;
   localparam int DESCRIPTOR_BITS = 64;
 
-  // Write queue depth of each staging bank. The traffic analysis of the sustained workload sets
-  // it: the smallest depth at which ret_ready refuses no beat.
-  localparam int WRITE_QUEUE_DEPTH = 6;
+  // Write queue depth of each staging bank, from the reference model's traffic analysis: the
+  // smallest depth at which ret_ready refuses no beat of the sustained workload in 10,000 seeds.
+  localparam int WRITE_QUEUE_DEPTH = 8;
 
 endpackage

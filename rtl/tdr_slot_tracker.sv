@@ -1,11 +1,11 @@
 // Slot tracker: per-slot state, in-order release, read replay and the head-slot timeout
 //
-// Each slot has an open bit (awaiting blocks), its block mask, a received bit per block set at
-// the tag check and an arrival bit per block set when the block sits in its bank's write
-// register. The head slot is released in order once every block of its mask has arrived, or with
-// zero texels when the timeout expires, and the release loads the read address of all nine
-// macros. A read whose data the read register can't take because the pipeline stalls is replayed,
-// and a slot is freed only once its data is held in the read register.
+// The open slots (awaiting blocks) run from the head to the newest descriptor, and each slot keeps
+// its block mask and a received bit per block, set at the tag check. A received block has arrived
+// once it has left the write queues, and the head slot is released in order when every block of
+// its mask has arrived, or with zero texels when the timeout expires. The release loads the read
+// address of all nine macros, a read that the stalled pipeline can't take is replayed, and a slot
+// is freed only once its data is held in the read register.
 module tdr_slot_tracker
   import tdr_pkg::*;
 (
@@ -28,9 +28,8 @@ module tdr_slot_tracker
   input  logic [1:0]                 receive,
   output logic [SLOT_BITS-1:0]       head,
 
-  // blocks in the write registers
-  input  logic [BANKS-1:0]           arrive,
-  input  logic [BANKS*SLOT_BITS-1:0] arrive_slot,
+  // a block of the head slot waits in a write queue
+  input  logic                       head_queued,
 
   input  logic [15:0]                timeout_cycles,
 
@@ -56,19 +55,15 @@ module tdr_slot_tracker
 
   localparam bit TWO_PASSES = LANES < TEXELS;
 
-  logic [SLOTS-1:0]     open;
+  logic [SLOT_BITS:0]   open_count;
   logic [BANKS-1:0]     mask [SLOTS];
   logic [BANKS-1:0]     received [SLOTS];
-  logic [BANKS-1:0]     arrived [SLOTS];
-  logic [SLOTS-1:0]     complete;
-  logic [SLOTS-1:0]     pending;
+  logic [SLOTS-1:0]     received_all;
   logic [SLOTS-1:0]     allocate;
   logic [SLOTS-1:0]     half_decode [2];
-  logic [SLOTS-1:0]     arrive_decode [BANKS];
   logic [SLOTS-1:0]     head_onehot;
   logic                 head_open;
   logic                 head_complete;
-  logic                 head_pending;
   logic                 head_in_ingress;
   logic [15:0]          timer;
   logic                 expired;
@@ -109,30 +104,19 @@ module tdr_slot_tracker
       allocate[s] = alloc_valid && alloc_slot == SLOT_BITS'(s);
       half_decode[0][s] = check_slot[0 +: SLOT_BITS] == SLOT_BITS'(s);
       half_decode[1][s] = check_slot[SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(s);
-      for (int k = 0; k < BANKS; k++) begin
-        arrive_decode[k][s] = arrive[k] && arrive_slot[SLOT_BITS*k +: SLOT_BITS] == SLOT_BITS'(s);
-      end
     end
   end
 
-  // per-slot state
+  // per-slot mask and received bits
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [BANKS-1:0] receive_set;
-    logic [BANKS-1:0] arriving;
-    logic [BANKS-1:0] arrived_now;
     logic             mask_clk;
     logic [BANKS-1:0] slot_mask;
 
-    // Block b of this slot can only sit in bank (b + s) mod 4.
     for (genvar b = 0; b < BANKS; b++) begin : g_block
       assign receive_set[b] = (half_decode[0][s] & (check_block[1:0] == b) & receive[0])
                             | (half_decode[1][s] & (check_block[3:2] == b) & receive[1]);
-      assign arriving[b] = arrive_decode[(b + s) % BANKS][s];
     end
-
-    assign arrived_now = arrived[s] | arriving;
-    assign complete[s] = &(arrived_now | ~mask[s]);
-    assign pending[s] = |(received[s] ^ arrived_now);
 
     tdr_clock_gate u_mask_gate (
       .clk       (clk),
@@ -148,25 +132,27 @@ module tdr_slot_tracker
     assign mask[s] = slot_mask;
 
     // A block of the descriptor in the port register may be checked in the same cycle, so its
-    // received and arrival bits win over the clear.
+    // received bit wins over the clear.
     always_ff @(posedge clk) begin
       if (allocate[s]) begin
         received[s] <= receive_set;
-        arrived[s] <= arriving;
       end else begin
         received[s] <= received[s] | receive_set;
-        arrived[s] <= arrived_now;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        open[s] <= 1'b0;
-      end else if (allocate[s]) begin
-        open[s] <= 1'b1;
-      end else if (release_slot && head_onehot[s]) begin
-        open[s] <= 1'b0;
-      end
+    assign received_all[s] = &(received[s] | ~mask[s]);
+  end
+
+  // Open slots. Descriptors are allocated and slots released in order, so the open slots are
+  // the open_count slots from the head on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_count <= '0;
+    end else if (alloc_valid && !release_slot) begin
+      open_count <= open_count + 1'b1;
+    end else if (!alloc_valid && release_slot) begin
+      open_count <= open_count - 1'b1;
     end
   end
 
@@ -174,22 +160,23 @@ module tdr_slot_tracker
   // block of it is checked against the port register.
   for (genvar h = 0; h < 2; h++) begin : g_check
     logic [SLOT_BITS-1:0] slot;
+    logic [SLOT_BITS-1:0] age;
     logic [1:0]           block;
     logic                 hit;
 
     assign slot = check_slot[SLOT_BITS*h +: SLOT_BITS];
+    assign age = slot - head;
     assign block = check_block[2*h +: 2];
     assign hit = alloc_valid & (alloc_slot == slot);
 
-    assign check_open[h] = open[slot] | hit;
+    assign check_open[h] = hit | ({1'b0, age} < open_count);
     assign check_in_mask[h] = hit ? alloc_mask[block] : mask[slot][block];
     assign check_received[h] = ~hit & received[slot][block];
   end
 
   // head slot
-  assign head_open = |(head_onehot & open);
-  assign head_complete = |(head_onehot & complete);
-  assign head_pending = |(head_onehot & pending);
+  assign head_open = open_count != '0;
+  assign head_complete = |(head_onehot & received_all) & ~head_queued;
   assign head_in_ingress = (check_present[0] & (check_slot[0 +: SLOT_BITS] == head))
                          | (check_present[1] & (check_slot[SLOT_BITS +: SLOT_BITS] == head));
 
@@ -207,7 +194,7 @@ module tdr_slot_tracker
 
   // release
   assign release_ready = !lost && !replay_valid && !(TWO_PASSES && address_valid);
-  assign release_slot = head_open && release_ready && (head_complete || (expired && !head_pending && !head_in_ingress));
+  assign release_slot = head_open && release_ready && (head_complete || (expired && !head_queued && !head_in_ingress));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -329,11 +316,11 @@ module tdr_slot_tracker
     end
   end
 
-  // read order
+  // slot and read order
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (open_count <= (SLOT_BITS + 1)'(SLOTS));
       assert (!(replay_valid && macro_valid));
-      assert (!release_slot || head_open);
       assert (TWO_PASSES || !held_pass);
     end
   end

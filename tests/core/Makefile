@@ -8,7 +8,7 @@ THREADS ?= 4
 
 build: $(BUILD)/obj/Vcore_tb
 
-all: $(addprefix run-,$(TESTS)) run-stalls
+all: $(addprefix run-,$(TESTS)) run-stalls run-random-errors
 
 $(BUILD)/obj/Vcore_tb: $(SOURCES) $(ROOT)/tests/core/core_tb.sv
 	mkdir -p $(BUILD)
@@ -23,4 +23,9 @@ run-stalls: $(BUILD)/obj/Vcore_tb
 	cd $(ROOT) && $(BUILD)/obj/Vcore_tb +test=random +stalls | tee $(BUILD)/stalls.log | grep -E "CORE|FIGURE|core |Assert|Error"
 	grep -q "CORE PASS" $(BUILD)/stalls.log
 
+
+
+run-random-errors: $(BUILD)/obj/Vcore_tb
+	cd $(ROOT) && $(BUILD)/obj/Vcore_tb +test=random +stalls +errors | tee $(BUILD)/random_errors.log | grep -E "CORE|FIGURE|core |Assert|Error"
+	grep -q "CORE PASS" $(BUILD)/random_errors.log
 .PHONY: all build

@@ -106,6 +106,7 @@ module core_tb;
   string        test;
   int           stall_percent = 0;
   int           beat_percent = 100;
+  int           error_percent = 0;
 
   logic [63:0]  slot_descriptor [128];
   logic [3:0]   slot_sent [128];
@@ -244,8 +245,24 @@ module core_tb;
             int pick;
             pick = $urandom % waiting.size();
             half[h] = waiting[pick];
-            waiting.delete(pick);
             half_valid[h] = 1'b1;
+            // A repeat, or a block outside the mask, of a slot that still waits for this
+            // block stays an error until the block itself comes.
+            if (($urandom % 100) < error_percent) begin
+              int other;
+              other = (half[h].block + 1 + $urandom % 3) % 4;
+              if (slot_descriptor[half[h].slot][2 + other] == 1'b0) begin
+                half[h].block = other;
+                half[h].outcome = 2;
+              end else if (slot_sent[half[h].slot][other]) begin
+                half[h].block = other;
+                half[h].data = ~half[h].data;
+              end else begin
+                waiting.delete(pick);
+              end
+            end else begin
+              waiting.delete(pick);
+            end
           end
         end
       end
@@ -473,7 +490,8 @@ module core_tb;
   endtask
 
   task automatic run_bank_pattern();
-    // single-block quads in slots 0, 4, 8 and so on, all in bank 0, two a beat
+    // Single-block quads whose blocks all land in bank 0: slots 0, 4, 8 and so on with block 0
+    // first, then every slot with block (4 - slot) mod 4, two a beat in random order.
     beat_percent = 0;
     for (int n = 0; n < 128; n++) begin
       descriptor_queue.push_back(make_descriptor(1, n % 4 == 0 ? 4'b0001 : 4'b0000));
@@ -490,10 +508,29 @@ module core_tb;
       beat_queue.push_back(entry);
     end
     wait_idle(2000);
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < 128; n++) begin
+        descriptor_queue.push_back(make_descriptor(2, 4'b0001 << ((4 - (accepted + n) % 4) % 4)));
+      end
+      repeat (140) @(posedge clk);
+      beat_percent = 100;
+      wait_idle(2000);
+      beat_percent = 0;
+    end
     if (ret_ready_low == 0) begin
       fail("ret_ready never fell");
     end
+    $display("queue entries taken over from a leaving block: %0d", queue_reuse);
   endtask
+
+  // entries that a new block takes over from the block leaving on the same edge
+  int queue_reuse = 0;
+
+  always @(posedge clk) begin
+    if (armed && (dut.u_ingress.g_bank[0].load & dut.u_ingress.g_bank[0].valid) != '0) begin
+      queue_reuse++;
+    end
+  end
 
   task automatic run_errors();
     block_t entry;
@@ -588,6 +625,9 @@ module core_tb;
     end
     if ($test$plusargs("stalls")) begin
       stall_percent = 40;
+    end
+    if ($test$plusargs("errors")) begin
+      error_percent = 10;
     end
     half_valid[0] = 1'b0;
     half_valid[1] = 1'b0;
