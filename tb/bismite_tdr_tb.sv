@@ -319,6 +319,7 @@ module bismite_tdr_tb;
   int ret_mode = RET_OFF;
   int ret_gap_percent = 0;
   int ret_single_percent = 0;
+  int ret_empty_percent = 0;
   longint beat_accept_edge[int];
 
   // Filter
@@ -883,6 +884,10 @@ module bismite_tdr_tb;
     end else if (!beat_offered) begin
       if (beat_queue.size() > 0 && beat_ready_to_go(beat_queue[0])) begin
         beat_current = resolve_beat(beat_queue.pop_front());
+        beat_offered = 1;
+      end else if (ret_mode != RET_OFF && chance(ret_empty_percent)) begin
+        beat_current = '{mask: 2'b00, request0: -1, request1: -1, slot: 14'($urandom), block: 4'($urandom),
+                         data: {8{$urandom}}, not_before: 0, tag: -1};
         beat_offered = 1;
       end else if (ret_mode != RET_OFF && !chance(ret_gap_percent)) begin
         if (beat_from_pool(beat)) begin

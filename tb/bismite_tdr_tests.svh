@@ -58,6 +58,7 @@
     ret_mode = RET_ORDER;
     ret_gap_percent = 0;
     ret_single_percent = 0;
+    ret_empty_percent = 0;
     tex_mode = READY_ALWAYS;
     tex_ready_percent = 100;
   endfunction
@@ -330,6 +331,22 @@
       fail($sformatf("timeout of slot %0d: left on edge %0d, head no later than edge %0d", requests[request].slot,
                      requests[request].transfer_edge, head_bound));
     check_counters("timeout behind other slots");
+
+    // A head slot that has waited longer than the new TIMEOUT leaves soon after the write
+    set_timeout(0);
+    request = future_request(0);
+    item = random_item(FORMAT_RGB8, 4'b1001);
+    item.send = 4'b0001;
+    desc_queue.push_back(item);
+    wait_requests(request + 1, 100);
+    wait_cycles(100);
+    timeout_value = T;
+    write_register(ADDRESS_TIMEOUT, T);
+    drain(100);
+    if (requests[request].transfer_edge > bvalid_rise_edge + 2 + 4 + 10)
+      fail($sformatf("TIMEOUT written with B on edge %0d released a slot waiting for 100 cycles only on edge %0d",
+                     bvalid_rise_edge, requests[request].transfer_edge));
+    check_counters("timeout set while the head waits");
 
     // Blocks for free slots, one and two to a beat
     slot = future_slot(40);
@@ -1041,6 +1058,7 @@
     ret_gap_percent = 20;
     ret_single_percent = 30;
     desc_gap_percent = 10;
+    ret_empty_percent = 3;
     tex_mode = READY_RANDOM;
     tex_ready_percent = 75;
     auto_reserved_format_percent = 2;
