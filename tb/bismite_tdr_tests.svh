@@ -480,19 +480,38 @@
     logic [31:0] timeouts;
     string outcome;
     int delays[5] = '{1, 2, 3, 9, 140};
+    desc_item_t filler;
+    int bank;
+    int burst;
+    int burst_first;
+    bit with_burst;
 
     traffic_defaults();
     set_timeout(T);
-    for (int offset = -3; offset <= 9; offset++) begin
+    for (int round = 0; round < 19; round++) begin
+      int offset = (round < 13) ? round - 3 : round - 17;
+      with_burst = round >= 13;
       clear_counters();
-      tag = 1000 + offset;
+      tag = 1000 + round;
       head = future_request(0);
       head_item = random_item(random_below(3), random_mask_of(1 + random_below(4)));
       missing = lowest_block(desc_mask(head_item.desc));
       head_item.send[missing] = 1'b0;
       desc_queue.push_back(head_item);
-      for (int i = 0; i < SLOTS - 1; i++)
-        desc_queue.push_back(random_item(random_below(3), random_mask_of(1 + random_below(4))));
+      bank = (missing + future_slot(-1)) % 4;
+
+      // In the later rounds the youngest slots' blocks arrive as a burst into the same bank just ahead of it
+      burst = with_burst ? 16 : 0;
+      burst_first = future_request(SLOTS - 1 - burst);
+      for (int i = 0; i < SLOTS - 1; i++) begin
+        if (i < SLOTS - 1 - burst)
+          filler = random_item(random_below(3), random_mask_of(1 + random_below(4)));
+        else begin
+          filler = random_item(random_below(3), 4'b0001 << ((bank + 4 - future_slot(0) % 4) % 4));
+          filler.send = 4'd0;
+        end
+        desc_queue.push_back(filler);
+      end
       waiting = future_request(0);
       waiting_item = random_item(random_below(3), 4'b0000);
       waiting_item.desc = whole_block_desc(desc_format(waiting_item.desc), missing);
@@ -502,6 +521,9 @@
       desc_queue.push_back(waiting_item);
       wait_requests(head + 1, 100);
       start = requests[head].accept_edge;
+      for (int i = 0; i < burst; i += 2)
+        push_beat(burst_first + i, (bank + 4 - (burst_first + i) % 4) % 4, random_block(), burst_first + i + 1,
+                  (bank + 4 - (burst_first + i + 1) % 4) % 4, random_block(), start + T + offset - burst, -1);
       push_beat(head, missing, head_item.blocks[128*missing +: 128], -2, 0, '0, start + T + offset, tag);
       wait_requests(waiting + 1, 2 * T + 400);
       drain(2000);
@@ -515,7 +537,10 @@
         outcome = "stored, slot timed out";
       else
         outcome = "dropped as ERR_SLOT, slot timed out";
-      $display("late block: accepted at T + (%0d) after the head's descriptor: %s", accepted, outcome);
+      if (with_burst)
+        $display("late block behind a burst: accepted at T + (%0d) after the head's descriptor: %s", accepted, outcome);
+      else
+        $display("late block: accepted at T + (%0d) after the head's descriptor: %s", accepted, outcome);
       if (accepted >= 5 && (!requests[head].timed_out || slot_errors != 1))
         fail($sformatf("late block accepted at T + (%0d), past the release bound, was not dropped as ERR_SLOT", accepted));
       if (accepted <= -3 && slot_errors != 0)
