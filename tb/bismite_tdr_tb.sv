@@ -507,7 +507,8 @@ module bismite_tdr_tb;
     add_blocks(requests.size() - 1, item);
   endfunction
 
-  // Fate of one half of a beat accepted on this edge
+  // Fate of one half of a beat accepted on this edge. A slot awaits blocks from the edge that accepts its
+  // descriptor, so a block on that same edge is checked against the new descriptor.
   function automatic void take_half(input int slot, input int block, input logic [127:0] data, input bit repeats_half0);
     int owner = slot_owner[slot];
     logic [3:0] mask;
@@ -515,10 +516,6 @@ module bismite_tdr_tb;
     halves_since_clear++;
     if (owner < 0 || requests[owner].transferred) begin
       count_exact(ERR_SLOT);
-      return;
-    end
-    if (requests[owner].accept_edge == edge_number) begin
-      fail($sformatf("stimulus: block for slot %0d on the edge that accepts its descriptor", slot));
       return;
     end
     mask = desc_mask(requests[owner].desc);
