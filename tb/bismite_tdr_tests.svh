@@ -294,23 +294,24 @@
     int slot;
     int tag = 100;
     longint head_bound;
-    longint release_edge;
+    longint release_cycles;
     logic [127:0] first_copy;
     logic [127:0] second_copy;
 
     traffic_defaults();
     set_timeout(T);
 
-    // A head slot with a block that never comes
+    // A head slot with a block that never comes. The release is due T to T + 4 cycles after the slot became
+    // the head, and we allow its quad the 10 edges that the interface gives from a last block to its quad.
     request = future_request(0);
     item = random_item(FORMAT_RGB8, 4'b0011);
     item.send = 4'b0001;
     desc_queue.push_back(item);
     drain(400);
-    release_edge = requests[request].transfer_edge - requests[request].accept_edge;
-    $display("timeout: quad of the lone head slot left %0d cycles after its descriptor", release_edge);
-    if (release_edge < T || release_edge > T + 4 + 10)
-      fail($sformatf("timeout release %0d cycles after the descriptor, outside %0d to %0d", release_edge, T, T + 14));
+    release_cycles = requests[request].transfer_edge - requests[request].accept_edge;
+    $display("timeout: quad of the lone head slot left %0d cycles after its descriptor", release_cycles);
+    if (release_cycles < T || release_cycles > T + 4 + 10)
+      fail($sformatf("timeout release %0d cycles after the descriptor, outside %0d to %0d", release_cycles, T, T + 14));
     check_counters("timeout of a lone slot");
 
     // The same behind other slots, and slots behind it
