@@ -405,8 +405,8 @@ clears it, and the write strobes are ignored for counters. The clear takes
 effect on the third ``clk`` edge after the edge that completes the write's
 last handshake (address or data), and an event in the ``clk`` cycle that ends
 on that edge is counted after the clear, so the counter then reads 1 (or 2).
-The B response comes no earlier than the fourth ``clk`` edge, after the clear,
-so a read issued after the response never sees the old count. A core-domain
+The B handshake completes no earlier than the fourth ``clk`` edge, after the
+clear, so a read issued after the response never sees the old count. A core-domain
 register reads 0 while the core logic is in reset. An error counter counts
 blocks, so a beat whose two halves fail adds 2. A write to ``TIMEOUT`` uses
 the strobes of bytes 0 and 1 and takes effect within two ``clk`` cycles of

@@ -974,8 +974,10 @@
     stall_end = edge_number + 1;
     tex_pattern.delete();
     wait_cycles(4);
-    count_low = stall_end - bvalid_rise_edge + 1;
-    count_high = stall_end - axi_write_accept_edge + 1;
+    // The clear acts on the third clk edge after the write's last handshake, and the stall of the
+    // cycle ending on that edge already counts after it.
+    count_low = stall_end - (axi_write_accept_edge + 3) + 1;
+    count_high = count_low;
     read_register(ADDRESS_COUNTERS + 4*STALLS, value);
     if (longint'(value) < count_low || longint'(value) > count_high)
       fail($sformatf("STALLS clear accepted on edge %0d, B on edge %0d, stalls to edge %0d: reads %0d, expected %0d to %0d",
