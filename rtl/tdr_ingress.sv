@@ -56,6 +56,13 @@ module tdr_ingress
     return width;
   endfunction
 
+  // Ages count from the head, so a slot below the head has wrapped and is younger than every slot
+  // from the head up. Comparing the slots and their wrap bits is shallower than two subtractions.
+  function automatic logic not_younger(input logic [SLOT_BITS-1:0] first, input logic first_wrapped,
+                                       input logic [SLOT_BITS-1:0] second, input logic second_wrapped);
+    return (first_wrapped == second_wrapped) ? (first <= second) : second_wrapped;
+  endfunction
+
   localparam int DEPTH = WRITE_QUEUE_DEPTH;
   localparam int COUNT_BITS = bits_for(DEPTH + 2);
 
@@ -66,7 +73,7 @@ module tdr_ingress
   logic [SLOT_BITS-1:0]       half_slot [2];
   logic [BLOCK_BITS-1:0]      half_data [2];
   logic [1:0]                 half_bank [2];
-  logic [SLOT_BITS-1:0]       half_age [2];
+  logic [1:0]                 half_wrapped;
   logic                       half0_first;
   logic [1:0]                 duplicate;
   logic [1:0]                 error_slot;
@@ -100,10 +107,10 @@ module tdr_ingress
     assign half_slot[h] = beat_slot[SLOT_BITS*h +: SLOT_BITS];
     assign half_data[h] = beat_data[BLOCK_BITS*h +: BLOCK_BITS];
     assign half_bank[h] = beat_block[2*h +: 2] + beat_slot[SLOT_BITS*h +: 2];
-    assign half_age[h] = half_slot[h] - head;
+    assign half_wrapped[h] = half_slot[h] < head;
   end
 
-  assign half0_first = half_age[0] <= half_age[1];
+  assign half0_first = not_younger(half_slot[0], half_wrapped[0], half_slot[1], half_wrapped[1]);
 
   // tag check, first failing rule decides
   assign duplicate[0] = 1'b0;
@@ -137,7 +144,7 @@ module tdr_ingress
     logic [DEPTH-1:0]           valid_next;
     logic [SLOT_BITS-1:0]       entry_slot [DEPTH];
     logic [BLOCK_BITS-1:0]      entry_data [DEPTH];
-    logic [SLOT_BITS-1:0]       entry_age [DEPTH];
+    logic [DEPTH-1:0]           entry_wrapped;
     logic [1:0]                 entry_first [DEPTH];
     logic [DEPTH-1:0]           entry_older [DEPTH];
     logic [DEPTH-1:0]           order [DEPTH];
@@ -205,9 +212,9 @@ module tdr_ingress
 
       assign entry_slot[j] = slot;
       assign entry_data[j] = data;
-      assign entry_age[j] = entry_slot[j] - head;
-      assign entry_first[j][0] = entry_age[j] <= half_age[0];
-      assign entry_first[j][1] = entry_age[j] <= half_age[1];
+      assign entry_wrapped[j] = entry_slot[j] < head;
+      assign entry_first[j][0] = not_younger(entry_slot[j], entry_wrapped[j], half_slot[0], half_wrapped[0]);
+      assign entry_first[j][1] = not_younger(entry_slot[j], entry_wrapped[j], half_slot[1], half_wrapped[1]);
     end
 
     // Age order of the entries. The head never passes a queued block's slot, so the order of

@@ -170,7 +170,7 @@ module tdr_slot_tracker
     assign hit = alloc_valid & (alloc_slot == slot);
 
     assign check_open[h] = hit | ({1'b0, age} < open_count);
-    assign check_in_mask[h] = hit ? alloc_mask[block] : mask[slot][block];
+    assign check_in_mask[h] = (hit & alloc_mask[block]) | (~hit & mask[slot][block]);
     assign check_received[h] = ~hit & received[slot][block];
   end
 
@@ -187,8 +187,8 @@ module tdr_slot_tracker
   always_ff @(posedge clk) begin
     if (rst || release_slot || !head_open || head_complete) begin
       timer <= '0;
-    end else if (timer != '1) begin
-      timer <= timer + 1'b1;
+    end else begin
+      timer <= timer + {15'd0, timer != '1};
     end
   end
 
@@ -272,13 +272,22 @@ module tdr_slot_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
-      held_pass <= 1'b0;
     end else if (take) begin
       held_valid <= macro_valid;
-      held_pass <= 1'b0;
-    end else if (advance) begin
-      held_pass <= 1'b1;
     end
+  end
+
+  // With 8 lanes the read register holds its slot for a second pass on the next advancing edge.
+  if (TWO_PASSES) begin : g_two_passes
+    always_ff @(posedge clk) begin
+      if (rst || take) begin
+        held_pass <= 1'b0;
+      end else if (advance) begin
+        held_pass <= 1'b1;
+      end
+    end
+  end else begin : g_one_pass
+    assign held_pass = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -321,7 +330,6 @@ module tdr_slot_tracker
     if (!rst) begin
       assert (open_count <= (SLOT_BITS + 1)'(SLOTS));
       assert (!(replay_valid && macro_valid));
-      assert (TWO_PASSES || !held_pass);
     end
   end
 
