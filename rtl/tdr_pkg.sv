@@ -2,7 +2,7 @@
 package tdr_pkg;
 
   // decode lanes, 16 or 8 (one quad every 16 / LANES cycles)
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
   // request slots
   localparam int SLOTS = 128;
