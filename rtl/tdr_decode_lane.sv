@@ -1,10 +1,8 @@
-// Texel decode lane of Bismite-TDR.
-//
-// Each lane picks one texel of the quad from the four staged blocks and decodes it as ETC2 RGB,
-// ETC2 RGB with punch-through alpha or ETC2 RGBA with EAC alpha. Stage A selects the block and
-// extracts its color word and the texel's index bits, stage B decodes the mode and forms the base
-// color, the modifier, the planar step and the alpha product, and stage C adds, clamps and packs.
-// The three stages load together on every edge with advance high.
+// Each decode lane of Bismite-TDR picks one texel of the quad from the four staged blocks and
+// decodes it as ETC2 RGB, ETC2 RGB with punch-through alpha or ETC2 RGBA with EAC alpha. Stage A
+// selects the block and extracts its color word and the texel's index bits, stage B decodes the
+// mode and forms the base color, the modifier, the planar step and the alpha product, and stage C
+// adds, clamps and packs. The three stages load together on every edge with advance high.
 module tdr_decode_lane
   import tdr_pkg::*;
 #(
@@ -85,10 +83,10 @@ module tdr_decode_lane
   endfunction
 
   function automatic logic [7:0] clamp(input logic signed [10:0] value);
-    if (value < 0) begin
+    if (value[10]) begin
       return 8'd0;
     end
-    if (value > 255) begin
+    if (value[9:8] != 2'd0) begin
       return 8'd255;
     end
     return value[7:0];
@@ -115,7 +113,7 @@ module tdr_decode_lane
   logic [1:0]  bank;
   logic [1:0]  column;
   logic [1:0]  row;
-  logic [5:0]  position;
+  logic [3:0]  position;
 
   always_comb begin
     texel_index = 4'(LANE);
@@ -135,7 +133,7 @@ module tdr_decode_lane
   assign row = window_y[1:0];
 
   // ETC2 numbers the pixels down each column first.
-  assign position = {2'b0, column, row};
+  assign position = {column, row};
 
   // Block words
   logic [1:0]   format;
@@ -153,6 +151,17 @@ module tdr_decode_lane
   assign alpha_word = word_from_memory(block_bytes[63:0]);
   assign color_word = format == FORMAT_RGBA ? word_from_memory(block_bytes[127:64]) : alpha_word;
 
+  // Index bits of every pixel
+  logic [1:0] color_indices [16];
+  logic [2:0] alpha_indices [16];
+
+  always_comb begin
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      color_indices[pixel] = {color_word[16 + pixel], color_word[pixel]};
+      alpha_indices[pixel] = alpha_word[45 - 3 * pixel +: 3];
+    end
+  end
+
   // Stage A
   logic        a_clear;
   logic        a_punch;
@@ -169,7 +178,7 @@ module tdr_decode_lane
     a_clear <= zero || !descriptor[2 + block] || format == FORMAT_RESERVED;
     a_punch <= format == FORMAT_PUNCH;
     a_color_word <= color_word;
-    a_color_index <= {color_word[16 + position], color_word[position]};
+    a_color_index <= color_indices[position];
     a_column <= column;
     a_row <= row;
   end
@@ -179,7 +188,7 @@ module tdr_decode_lane
     a_alpha_base <= format == FORMAT_RGBA ? alpha_word[63:56] : 8'd255;
     a_alpha_multiplier <= format == FORMAT_RGBA ? alpha_word[55:52] : 4'd0;
     a_alpha_table <= alpha_word[51:48];
-    a_alpha_index <= alpha_word[45 - 3 * position +: 3];
+    a_alpha_index <= alpha_indices[position];
   end
 
   // Mode
@@ -230,13 +239,15 @@ module tdr_decode_lane
   // T paint color 0 and H paint colors 0 and 1 start from the first base color.
   always_comb begin
     if (individual) begin
-      short_color = second_subblock ? {word[59:56], word[51:48], word[43:40]} : {word[63:60], word[55:52], word[47:44]};
+      short_color = second_subblock ? {word[59:56], word[51:48], word[43:40]}
+                                    : {word[63:60], word[55:52], word[47:44]};
     end else if (t_mode) begin
       short_color = a_color_index == 2'd0 ? t_first : t_second;
     end else begin
       short_color = a_color_index[1] ? h_second : h_first;
     end
-    long_color = second_subblock ? {red_sum[4:0], green_sum[4:0], blue_sum[4:0]} : {word[63:59], word[55:51], word[47:43]};
+    long_color = second_subblock ? {red_sum[4:0], green_sum[4:0], blue_sum[4:0]}
+                                 : {word[63:59], word[55:51], word[47:43]};
   end
 
   // Base color, the origin color in planar mode
@@ -261,36 +272,35 @@ module tdr_decode_lane
 
   // Color modifier
   logic [2:0]        distance_index;
+  logic signed [9:0] distance;
+  logic              distance_negative;
   logic signed [9:0] modifier;
 
   assign distance_index = t_mode ? {word[35:34], word[32]} : {word[34], word[32], h_ordering};
+  assign distance = DISTANCES[distance_index];
+  assign distance_negative = t_mode ? a_color_index[1] : a_color_index[0];
 
-  // Punch-through without the opaque bit drops the small modifiers and T adds nothing to paint
-  // colors 0 and 2.
+  // T paint colors 0 and 2 are the base colors themselves, and punch-through without the opaque
+  // bit drops the small modifiers.
   always_comb begin
-    modifier = MODIFIERS[subblock_table][a_color_index];
-    if (!opaque && !a_color_index[0]) begin
+    if (t_mode && !a_color_index[0]) begin
       modifier = 10'sd0;
-    end
-    if (t_mode) begin
-      modifier = a_color_index[0] ? DISTANCES[distance_index] : 10'sd0;
-    end
-    if (h_mode) begin
-      modifier = DISTANCES[distance_index];
-    end
-    if ((t_mode && a_color_index[1]) || (h_mode && a_color_index[0])) begin
-      modifier = -modifier;
+    end else if (t_mode || h_mode) begin
+      modifier = distance_negative ? -distance : distance;
+    end else if (!opaque && !a_color_index[0]) begin
+      modifier = 10'sd0;
+    end else begin
+      modifier = MODIFIERS[subblock_table][a_color_index];
     end
   end
 
   // Planar step
-  // We split x (H - O) + y (V - O) by the bits of x and y, so each half picks one of three
-  // differences and only one addition of two terms is left.
+  // We split x (H - O) + y (V - O) by the bits of x and y into a low and a high half, each the sum
+  // of at most two differences.
   logic [7:0]         horizontal [3];
   logic [7:0]         vertical [3];
   logic signed [9:0]  horizontal_change [3];
   logic signed [9:0]  vertical_change [3];
-  logic signed [9:0]  both_change [3];
   logic signed [9:0]  low_step [3];
   logic signed [9:0]  high_step [3];
   logic signed [11:0] planar_sum [3];
@@ -305,21 +315,14 @@ module tdr_decode_lane
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      horizontal_change[channel] = $signed({2'b0, horizontal[channel]}) - $signed({2'b0, origin[channel]});
-      vertical_change[channel] = $signed({2'b0, vertical[channel]}) - $signed({2'b0, origin[channel]});
-      both_change[channel] = $signed({2'b0, horizontal[channel]}) + $signed({2'b0, vertical[channel]}) - $signed({1'b0, origin[channel], 1'b0});
-      low_step[channel] = 10'sd0;
-      if (a_column[0]) begin
-        low_step[channel] = a_row[0] ? both_change[channel] : horizontal_change[channel];
-      end else if (a_row[0]) begin
-        low_step[channel] = vertical_change[channel];
-      end
-      high_step[channel] = 10'sd0;
-      if (a_column[1]) begin
-        high_step[channel] = a_row[1] ? both_change[channel] : horizontal_change[channel];
-      end else if (a_row[1]) begin
-        high_step[channel] = vertical_change[channel];
-      end
+      horizontal_change[channel] = $signed({2'b0, horizontal[channel]})
+                                   - $signed({2'b0, origin[channel]});
+      vertical_change[channel] = $signed({2'b0, vertical[channel]})
+                                 - $signed({2'b0, origin[channel]});
+      low_step[channel] = (a_column[0] ? horizontal_change[channel] : 10'sd0)
+                        + (a_row[0] ? vertical_change[channel] : 10'sd0);
+      high_step[channel] = (a_column[1] ? horizontal_change[channel] : 10'sd0)
+                         + (a_row[1] ? vertical_change[channel] : 10'sd0);
       planar_sum[channel] = 12'(low_step[channel]) + (12'(high_step[channel]) <<< 1) + 12'sd2;
       planar_step[channel] = planar_sum[channel][11:2];
     end
@@ -368,7 +371,11 @@ module tdr_decode_lane
   end
 
   always_ff @(posedge stage_clk) begin
-    texel <= b_clear ? 32'd0 : {clamp(alpha_sum), clamp(color_sum[2]), clamp(color_sum[1]), clamp(color_sum[0])};
+    if (b_clear) begin
+      texel <= 32'd0;
+    end else begin
+      texel <= {clamp(alpha_sum), clamp(color_sum[2]), clamp(color_sum[1]), clamp(color_sum[0])};
+    end
   end
 
   // The lane holds only datapath registers, which need no reset.

@@ -5,6 +5,7 @@
 #   make -C tests/lane selftest the bench must fail on a vector file with one texel changed
 #   make -C tests/lane synth    yosys mapping of one lane onto ASAP7 at the slow corner
 #   make -C tests/lane sta      OpenSTA of the three lane stages on the trial netlist
+#   make -C tests/lane sta-resized  the same after OpenROAD sizing and buffering, without wires
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 BUILD := $(ROOT)/build/lane
@@ -14,7 +15,7 @@ LANE_SOURCES = $(ROOT)/rtl/tdr_pkg.sv $(ROOT)/rtl/tdr_decode_lane.sv
 BENCH_SOURCES = $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv $(ROOT)/tests/lane/lane_tb.sv
 VECTORS ?= $(ROOT)/tests/cases/etc2_vectors.hex
 
-.PHONY: lint sim selftest synth sta clean
+.PHONY: lint sim selftest synth sta sta-resized clean
 
 # Lint of the lane for both lane counts
 lint:
@@ -64,13 +65,15 @@ $(BUILD)/lib/%.lib:
 DONT_USE = -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*
 LANE ?= 5
 LANE_COUNT ?= 16
+SYNTH = $(BUILD)/synth_lanes$(LANE_COUNT)_lane$(LANE)
 
 $(BUILD)/abc.constr:
 	@mkdir -p $(@D)
 	printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > $@
 
-$(BUILD)/lane_netlist.v: $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(LIBRARIES) $(BUILD)/abc.constr
-	yosys -q -l $(BUILD)/synth.log -p " \
+$(SYNTH)/lane_netlist.v: $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(LIBRARIES) $(BUILD)/abc.constr
+	@mkdir -p $(SYNTH)
+	yosys -q -l $(SYNTH)/synth.log -p " \
 		read_liberty -lib $(SEQUENTIAL_LIBRARY); \
 		read_slang -G LANE=$(LANE) -G LANE_COUNT=$(LANE_COUNT) --top tdr_decode_lane \
 			$(ROOT)/rtl/tdr_pkg.sv $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/rtl/tdr_decode_lane.sv; \
@@ -80,20 +83,24 @@ $(BUILD)/lane_netlist.v: $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(LIBRARI
 			$(addprefix -liberty ,$(LIBRARIES)) $(DONT_USE); \
 		opt_clean -purge; \
 		rename -wire; \
-		tee -o $(BUILD)/cells.txt stat $(addprefix -liberty ,$(LIBRARIES)); \
+		tee -o $(SYNTH)/cells.txt stat $(addprefix -liberty ,$(LIBRARIES)); \
 		write_verilog -noattr -noexpr $@"
 
-synth: $(BUILD)/lane_netlist.v
-	@grep -i "cells" $(BUILD)/cells.txt | head -3
+synth: $(SYNTH)/lane_netlist.v
+	@grep -E "cells$$|Chip area" $(SYNTH)/cells.txt
 
 # Timing
 # The lane inputs come from the staging read register, which also drives the other lanes, so the
 # input delay stands for its clock to output delay and the fan-out to sixteen lanes.
 INPUT_DELAY ?= 150
 
-sta: $(BUILD)/lane_netlist.v
-	BUILD=$(BUILD) INPUT_DELAY=$(INPUT_DELAY) LIBRARIES="$(LIBRARIES)" \
-		sta -no_init -no_splash -exit $(ROOT)/tests/lane/lane_sta.tcl | tee $(BUILD)/sta.log
+sta: $(SYNTH)/lane_netlist.v
+	NETLIST=$(SYNTH)/lane_netlist.v INPUT_DELAY=$(INPUT_DELAY) LIBRARIES="$(LIBRARIES)" \
+		sta -no_init -no_splash -exit $(ROOT)/tests/lane/lane_sta.tcl | tee $(SYNTH)/sta.log
+
+sta-resized: $(SYNTH)/lane_netlist.v
+	RESIZE=1 NETLIST=$(SYNTH)/lane_netlist.v INPUT_DELAY=$(INPUT_DELAY) LIBRARIES="$(LIBRARIES)" \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/tests/lane/lane_sta.tcl | tee $(SYNTH)/sta_resized.log
 
 clean:
 	rm -rf $(BUILD)

@@ -1,8 +1,15 @@
-# Stage timing of one decode lane at the slow corner
+# Stage timing of one decode lane at the slow corner (OpenSTA, or OpenROAD with RESIZE=1)
+set resize [expr {[info exists ::env(RESIZE)] && $::env(RESIZE)}]
+if {$resize} {
+  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+}
 foreach library $::env(LIBRARIES) {
   read_liberty $library
 }
-read_verilog $::env(BUILD)/lane_netlist.v
+read_verilog $::env(NETLIST)
 link_design tdr_decode_lane
 
 # Clock and corner
@@ -12,6 +19,16 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_input_delay $::env(INPUT_DELAY) -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_load 5 [all_outputs]
+
+# Sizing and buffering without placement, so wires count as zero. The trial netlist has no sizing
+# of its own, and a 300 ps margin asks the resizer for all it can do.
+if {$resize} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  repair_design
+  repair_timing -setup -setup_margin 300
+  report_design_area
+}
 
 # Stage registers
 # The trial netlist loses the register names, so the stages are told apart by their connections.
