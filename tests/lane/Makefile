@@ -19,7 +19,7 @@ VECTORS ?= $(ROOT)/tests/cases/etc2_vectors.hex
 
 # Lint of the lane for both lane counts
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tdr_decode_lane $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tdr_decode_lane -GLANE=13 -GLANE_COUNT=16 $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tdr_decode_lane -GLANE=5 -GLANE_COUNT=8 $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
 
 # Simulation
@@ -64,7 +64,7 @@ $(BUILD)/lib/%.lib:
 # load for ABC.
 DONT_USE = -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*
 LANE ?= 5
-LANE_COUNT ?= 16
+LANE_COUNT ?= 8
 SYNTH = $(BUILD)/synth_lanes$(LANE_COUNT)_lane$(LANE)
 
 $(BUILD)/abc.constr:

@@ -470,7 +470,8 @@ module lane_tb;
     return word;
   endfunction
 
-  // Expected values below were worked out by hand from the format description.
+  // The expected values below come from the formulas of the format description, case by case,
+  // and not from the reference decoder.
   function automatic void directed_decodes();
     logic [63:0] individual;
     logic [63:0] differential;
