@@ -1,11 +1,4 @@
-# Unit bench and trial synthesis of the decode lane (run from the repository root or here)
-#
-#   make -C tests/lane lint     Verilator lint of the lane
-#   make -C tests/lane sim      Verilator bench, every mode and format, LANES 16 and 8
-#   make -C tests/lane selftest the bench must fail on a vector file with one texel changed
-#   make -C tests/lane synth    yosys mapping of one lane onto ASAP7 at the slow corner
-#   make -C tests/lane sta      OpenSTA of the three lane stages on the trial netlist
-#   make -C tests/lane sta-resized  the same after OpenROAD sizing and buffering, without wires
+# Unit bench and trial synthesis of the decode lane, a development aid (run from anywhere)
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 BUILD := $(ROOT)/build/lane
@@ -17,12 +10,12 @@ VECTORS ?= $(ROOT)/tests/cases/etc2_vectors.hex
 
 .PHONY: lint sim selftest synth sta sta-resized clean
 
-# Lint of the lane for both lane counts
+# Lint for both lane counts
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tdr_decode_lane -GLANE=13 -GLANE_COUNT=16 $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tdr_decode_lane -GLANE=5 -GLANE_COUNT=8 $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
 
-# Simulation
+# Bench with sixteen lanes and with eight
 $(BUILD)/obj/Vlane_tb: $(LANE_SOURCES) $(BENCH_SOURCES)
 	@mkdir -p $(BUILD)/obj
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0' \
@@ -32,7 +25,9 @@ sim: $(BUILD)/obj/Vlane_tb
 	$(BUILD)/obj/Vlane_tb +vectors=$(VECTORS) | tee $(BUILD)/sim.log
 	@grep -q "^PASS" $(BUILD)/sim.log
 
-# The last digit of the first vector, part of texel (3, 3), is changed in a copy.
+# Bench on a bad vector file
+# The last digit of the first vector, part of texel (3, 3), is changed in a copy, and the bench
+# must report it.
 selftest: $(BUILD)/obj/Vlane_tb
 	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); k = next(i for i, l in enumerate(lines) if l[:1] not in ("/", "")); lines[k] = lines[k][:160] + "%x" % ((int(lines[k][160], 16) + 1) % 16) + lines[k][161:]; open(sys.argv[2], "w").write("\n".join(lines))' $(VECTORS) $(BUILD)/bad_vectors.hex
 	$(BUILD)/obj/Vlane_tb +vectors=$(BUILD)/bad_vectors.hex > $(BUILD)/selftest.log
@@ -59,7 +54,7 @@ $(BUILD)/lib/%.lib:
 	@mkdir -p $(@D)
 	if [ -f $(LIBRARY_DIR)/$*.lib.gz ]; then gunzip -c $(LIBRARY_DIR)/$*.lib.gz > $@; else cp $(LIBRARY_DIR)/$*.lib $@; fi
 
-# Synthesis
+# Trial synthesis of one lane
 # The mapping follows the project flow, with its speed script, its cells left out and its driver and
 # load for ABC.
 DONT_USE = -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*
@@ -89,9 +84,10 @@ $(SYNTH)/lane_netlist.v: $(LANE_SOURCES) $(ROOT)/rtl/tdr_clock_gate.sv $(LIBRARI
 synth: $(SYNTH)/lane_netlist.v
 	@grep -E "cells$$|Chip area" $(SYNTH)/cells.txt
 
-# Timing
+# Stage timing
 # The lane inputs come from the staging read register, which also drives the other lanes, so the
-# input delay stands for its clock to output delay and the fan-out to sixteen lanes.
+# input delay stands for its clock to output delay and the fan-out to every lane. The second run
+# sizes and buffers the netlist in OpenROAD first, without wires.
 INPUT_DELAY ?= 150
 
 sta: $(SYNTH)/lane_netlist.v
