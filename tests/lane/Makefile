@@ -1,5 +1,8 @@
 # Unit bench and trial synthesis of the decode lane, a development aid (run from anywhere)
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 BUILD := $(ROOT)/build/lane
 THREADS := 3

@@ -34,14 +34,16 @@ if {$resize} {
 # The trial netlist loses the register names, so the stages are told apart by their connections.
 # Stage A registers are reached from the ports, stage C registers drive texel, and stage B is the
 # rest.
+proc is_register {cell} {
+  return [string match "DFF*" [get_property [get_property $cell liberty_cell] name]]
+}
+
 set data_inputs [delete_from_list [all_inputs] [get_ports {clk advance scan_en rst}]]
 set a_cells {}
 foreach path [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
   lappend a_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
 }
-proc is_register {cell} {
-  return [string match "DFF*" [get_property [get_property $cell liberty_cell] name]]
-}
+set a_cells [lsort -unique $a_cells]
 
 set c_cells {}
 foreach port [get_ports texel*] {
@@ -57,16 +59,24 @@ foreach port [get_ports texel*] {
   lappend c_cells [get_full_name $cell]
 }
 set b_cells {}
+set register_count 0
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   if {![is_register $cell]} {
     continue
   }
+  incr register_count
   if {[lsearch -exact $a_cells $name] < 0 && [lsearch -exact $c_cells $name] < 0} {
     lappend b_cells $name
   }
 }
-puts "registers: A [llength [lsort -unique $a_cells]], B [llength $b_cells], C [llength $c_cells]"
+puts "registers: A [llength $a_cells], B [llength $b_cells], C [llength $c_cells]"
+if {[llength $a_cells] == 0 || [llength $b_cells] == 0 || [llength $c_cells] != 32} {
+  error "the stage registers were not told apart"
+}
+if {[llength $a_cells] + [llength $b_cells] + [llength $c_cells] != $register_count} {
+  error "a register sits in two stages"
+}
 
 proc data_pins {cells} {
   set pins {}
