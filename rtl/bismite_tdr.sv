@@ -66,6 +66,7 @@ module bismite_tdr
 
   logic [1:0]                    check_present;
   logic [2*SLOT_BITS-1:0]        check_slot;
+  logic [2*SLOTS-1:0]            check_onehot;
   logic [3:0]                    check_block;
   logic [1:0]                    check_open;
   logic [1:0]                    check_in_mask;
@@ -154,6 +155,7 @@ module bismite_tdr
     .ret_block        (ret_block),
     .check_present    (check_present),
     .check_slot       (check_slot),
+    .check_onehot     (check_onehot),
     .check_block      (check_block),
     .check_open       (check_open),
     .check_in_mask    (check_in_mask),
@@ -180,6 +182,7 @@ module bismite_tdr
     .alloc_mask     (alloc_descriptor[5:2]),
     .check_present  (check_present),
     .check_slot     (check_slot),
+    .check_onehot   (check_onehot),
     .check_block    (check_block),
     .check_open     (check_open),
     .check_in_mask  (check_in_mask),

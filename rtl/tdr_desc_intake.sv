@@ -26,8 +26,8 @@ module tdr_desc_intake
 
   assign accept = desc_valid & desc_ready;
 
-  // Port register. It loads on every edge, because the tracker and the descriptor macro take a
-  // new descriptor in the very next cycle.
+  // Port register. It loads on every edge, since a descriptor is used up in the cycle after it
+  // is accepted, and only the valid bit needs the handshake.
   always_ff @(posedge clk) begin
     alloc_descriptor <= desc_data;
     alloc_slot <= tail;

@@ -25,6 +25,7 @@ module tdr_ingress
   // tag check against the tracker
   output logic [1:0]                    check_present,
   output logic [2*SLOT_BITS-1:0]        check_slot,
+  output logic [2*SLOTS-1:0]            check_onehot,
   output logic [3:0]                    check_block,
   input  logic [1:0]                    check_open,
   input  logic [1:0]                    check_in_mask,
@@ -69,6 +70,7 @@ module tdr_ingress
   logic [1:0]                 present;
   logic [2*BLOCK_BITS-1:0]    beat_data;
   logic [2*SLOT_BITS-1:0]     beat_slot;
+  logic [2*SLOTS-1:0]         beat_onehot;
   logic [3:0]                 beat_block;
   logic [SLOT_BITS-1:0]       half_slot [2];
   logic [BLOCK_BITS-1:0]      half_data [2];
@@ -99,8 +101,18 @@ module tdr_ingress
     beat_block <= ret_block;
   end
 
+  // The slots also load decoded, so that the tracker's lookups read one-hot selects with a
+  // small fanout each, instead of 7 slot bits with a thousand loads each.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      beat_onehot[s] <= ret_slot[0 +: SLOT_BITS] == SLOT_BITS'(s);
+      beat_onehot[SLOTS + s] <= ret_slot[SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(s);
+    end
+  end
+
   assign check_present = present;
   assign check_slot = beat_slot;
+  assign check_onehot = beat_onehot;
   assign check_block = beat_block;
 
   for (genvar h = 0; h < 2; h++) begin : g_half

@@ -21,6 +21,7 @@ module tdr_slot_tracker
   // tag check of the beat in the ingress register
   input  logic [1:0]                 check_present,
   input  logic [2*SLOT_BITS-1:0]     check_slot,
+  input  logic [2*SLOTS-1:0]         check_onehot,
   input  logic [3:0]                 check_block,
   output logic [1:0]                 check_open,
   output logic [1:0]                 check_in_mask,
@@ -60,7 +61,6 @@ module tdr_slot_tracker
   logic [BANKS-1:0]     received [SLOTS];
   logic [SLOTS-1:0]     received_all;
   logic [SLOTS-1:0]     allocate;
-  logic [SLOTS-1:0]     half_decode [2];
   logic [SLOTS-1:0]     head_onehot;
   logic                 head_open;
   logic                 head_complete;
@@ -98,12 +98,10 @@ module tdr_slot_tracker
   logic                 stage_b_pass;
   logic [SLOT_BITS-1:0] stage_b_slot;
 
-  // slot decoders
+  // allocation decoder
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       allocate[s] = alloc_valid && alloc_slot == SLOT_BITS'(s);
-      half_decode[0][s] = check_slot[0 +: SLOT_BITS] == SLOT_BITS'(s);
-      half_decode[1][s] = check_slot[SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(s);
     end
   end
 
@@ -114,8 +112,8 @@ module tdr_slot_tracker
     logic [BANKS-1:0] slot_mask;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_block
-      assign receive_set[b] = (half_decode[0][s] & (check_block[1:0] == b) & receive[0])
-                            | (half_decode[1][s] & (check_block[3:2] == b) & receive[1]);
+      assign receive_set[b] = (check_onehot[s] & (check_block[1:0] == b) & receive[0])
+                            | (check_onehot[SLOTS + s] & (check_block[3:2] == b) & receive[1]);
     end
 
     tdr_clock_gate u_mask_gate (
@@ -159,26 +157,35 @@ module tdr_slot_tracker
   // Tag check lookups. The descriptor in the port register is not in the slot state yet, so a
   // block of it is checked against the port register.
   for (genvar h = 0; h < 2; h++) begin : g_check
-    logic [SLOT_BITS-1:0] slot;
     logic [SLOT_BITS-1:0] age;
     logic [1:0]           block;
     logic                 hit;
+    logic [BANKS-1:0]     slot_mask;
+    logic [BANKS-1:0]     slot_received;
 
-    assign slot = check_slot[SLOT_BITS*h +: SLOT_BITS];
-    assign age = slot - head;
+    assign age = check_slot[SLOT_BITS*h +: SLOT_BITS] - head;
     assign block = check_block[2*h +: 2];
-    assign hit = alloc_valid & (alloc_slot == slot);
+    assign hit = alloc_valid & (alloc_slot == check_slot[SLOT_BITS*h +: SLOT_BITS]);
+
+    always_comb begin
+      slot_mask = '0;
+      slot_received = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_mask = slot_mask | ({BANKS{check_onehot[SLOTS*h + s]}} & mask[s]);
+        slot_received = slot_received | ({BANKS{check_onehot[SLOTS*h + s]}} & received[s]);
+      end
+    end
 
     assign check_open[h] = hit | ({1'b0, age} < open_count);
-    assign check_in_mask[h] = (hit & alloc_mask[block]) | (~hit & mask[slot][block]);
-    assign check_received[h] = ~hit & received[slot][block];
+    assign check_in_mask[h] = (hit & alloc_mask[block]) | (~hit & slot_mask[block]);
+    assign check_received[h] = ~hit & slot_received[block];
   end
 
   // head slot
   assign head_open = open_count != '0;
   assign head_complete = |(head_onehot & received_all) & ~head_queued;
-  assign head_in_ingress = (check_present[0] & (check_slot[0 +: SLOT_BITS] == head))
-                         | (check_present[1] & (check_slot[SLOT_BITS +: SLOT_BITS] == head));
+  assign head_in_ingress = (check_present[0] & |(check_onehot[0 +: SLOTS] & head_onehot))
+                         | (check_present[1] & |(check_onehot[SLOTS +: SLOTS] & head_onehot));
 
   // Timeout. The release waits while a block of the head slot is in the ingress register or
   // queued for its bank, because such a block could still be stored after the release.
