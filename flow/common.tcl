@@ -69,3 +69,21 @@ proc report_stage_timing {name} {
     set total [sta::total_negative_slack_cmd max]
     puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $name [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 }
+
+# Threshold voltage mix of the standard cells, taps aside
+proc report_vt_mix {name} {
+    set counts {L 0 R 0 SL 0}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        }
+        incr total
+    }
+    puts [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $name $total \
+        [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
+        [expr {100.0 * [dict get $counts SL] / $total}]]
+    return [expr {double([dict get $counts SL]) / $total}]
+}

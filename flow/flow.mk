@@ -8,6 +8,7 @@ FLOW_KEYS = $(FLOW_BUILD)/keys
 FLOW_SCRIPTS = flow/common.tcl flow/targets.tcl flow/scan_swap.tcl
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_MODES = func scan_shift scan_capture
 
 # Sources
 # design.json lists the RTL; without it the package comes first, then the rest of rtl/.
@@ -37,7 +38,7 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place flow-ci floorplan-check floorplan-check-cases flow-clean FORCE
+.PHONY: synth floorplan pdn place place-timing flow-ci floorplan-check floorplan-check-cases flow-clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
@@ -56,8 +57,8 @@ $(FLOW_BUILD)/rtl/tdr_pkg.sv: $(FLOW_PACKAGE) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-$(FLOW_KEYS)/synth: $(FLOW_SYNTH_SOURCES) flow/config.mk $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/views/fakeregfile_128x64.lib FORCE
-	$(call flow_key,$(FLOW_SYNTH_SOURCES) flow/config.mk $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/views/fakeregfile_128x64.lib,$(FLOW_DONT_USE) $(FLOW_SYNTH_SOURCES))
+$(FLOW_KEYS)/synth: $(FLOW_SYNTH_SOURCES) flow/config.mk $(FLOW_BUILD)/views/fakeregfile_128x64.lib FORCE
+	$(call flow_key,$(FLOW_SYNTH_SOURCES) flow/config.mk $(FLOW_BUILD)/views/fakeregfile_128x64.lib,$(FLOW_DONT_USE) $(FLOW_SYNTH_SOURCES))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_KEYS)/synth
 	@mkdir -p $(FLOW_LOGS)
@@ -71,8 +72,8 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_KEYS)/synth
 FLOW_STAGE = @set -o pipefail; mkdir -p $(FLOW_LOGS) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
 	$(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
 
-$(FLOW_KEYS)/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS),)
+$(FLOW_KEYS)/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS),)
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_KEYS)/floorplan
 	$(call FLOW_STAGE,floorplan,2_floorplan)
@@ -95,9 +96,15 @@ $(FLOW_KEYS)/place: $(FLOW_BUILD)/4_1_global_place.odb flow/place.tcl $(FLOW_SCR
 $(FLOW_BUILD)/4_place.odb: $(FLOW_KEYS)/place
 	$(call FLOW_STAGE,place,4_place)
 
+# Timing of the placed design in each sign-off mode
+place-timing: $(FLOW_BUILD)/4_place.odb
+	@set -o pipefail; for mode in $(FLOW_MODES); do \
+	    REPORT_STAGE=4_place REPORT_MODE=$$mode FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_LOGS)/4_place_$$mode.log | grep "^4_place" || exit 1; \
+	done
+
 # CI: through global placement, then the checks
 # The flow's SDC with the placement, macro and supply checks, then each mode's SDC on its own.
-FLOW_MODES = func scan_shift scan_capture
 flow-ci: $(FLOW_BUILD)/4_1_global_place.odb
 	$(call FLOW_STAGE,ci_check,ci_check)
 	@set -o pipefail; for mode in $(FLOW_MODES); do \

@@ -20,4 +20,5 @@ detailed_placement
 check_placement -verbose
 
 report_stage_timing 4_1_global_place
+report_vt_mix 4_1_global_place
 save_stage 4_1_global_place

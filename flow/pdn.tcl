@@ -102,6 +102,7 @@ foreach bump $bumps {
     }
 
     # Cut back the other rail
+    # Its M8 to M9 vias under the pad go first. A strap piece left without a via is dropped.
     set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     foreach pad $pads {
         lassign $pad x1 y1 x2 y2
@@ -109,26 +110,43 @@ foreach bump $bumps {
         set keep_y1 [to_dbu [expr {$y1 - $pad_clearance}]]
         set keep_x2 [to_dbu [expr {$x2 + $pad_clearance}]]
         set keep_y2 [to_dbu [expr {$y2 + $pad_clearance}]]
+        set vias {}
+        set straps {}
         foreach swire [[$block findNet $other] getSWires] {
             foreach box [$swire getWires] {
-                if {![overlaps $box $keep_x1 $keep_y1 $keep_x2 $keep_y2]} continue
                 if {[$box isVia]} {
                     set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-                    if {[[$via getTopLayer] getName] eq "M9"} {
+                    if {[[$via getTopLayer] getName] ne "M9"} continue
+                    if {[overlaps $box $keep_x1 $keep_y1 $keep_x2 $keep_y2]} {
                         odb::dbSBox_destroy $box
+                    } else {
+                        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                     }
-                } elseif {[[$box getTechLayer] getName] eq "M9"} {
-                    set shape [$box getWireShapeType]
-                    set strap_x1 [$box xMin]
-                    set strap_x2 [$box xMax]
-                    set strap_y1 [$box yMin]
-                    set strap_y2 [$box yMax]
-                    odb::dbSBox_destroy $box
-                    if {$strap_y1 < $keep_y1} {
-                        odb::dbSBox_create $swire $m9 $strap_x1 $strap_y1 $strap_x2 $keep_y1 $shape
-                    }
-                    if {$strap_y2 > $keep_y2} {
-                        odb::dbSBox_create $swire $m9 $strap_x1 $keep_y2 $strap_x2 $strap_y2 $shape
+                } elseif {[[$box getTechLayer] getName] eq "M9" && [overlaps $box $keep_x1 $keep_y1 $keep_x2 $keep_y2]} {
+                    lappend straps [list $swire $box]
+                }
+            }
+        }
+        foreach strap $straps {
+            lassign $strap swire box
+            set shape [$box getWireShapeType]
+            set strap_x1 [$box xMin]
+            set strap_x2 [$box xMax]
+            set pieces {}
+            if {[$box yMin] < $keep_y1} {
+                lappend pieces [list [$box yMin] $keep_y1]
+            }
+            if {[$box yMax] > $keep_y2} {
+                lappend pieces [list $keep_y2 [$box yMax]]
+            }
+            odb::dbSBox_destroy $box
+            foreach piece $pieces {
+                lassign $piece piece_y1 piece_y2
+                foreach via $vias {
+                    lassign $via via_x1 via_y1 via_x2 via_y2
+                    if {$via_x1 < $strap_x2 && $via_x2 > $strap_x1 && $via_y1 < $piece_y2 && $via_y2 > $piece_y1} {
+                        odb::dbSBox_create $swire $m9 $strap_x1 $piece_y1 $strap_x2 $piece_y2 $shape
+                        break
                     }
                 }
             }
@@ -144,7 +162,11 @@ foreach bump $bumps {
         odb::dbBox_create $bpin $m9 [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
     }
     $bpin setPlacementStatus FIRM
-    puts $bump_file [format "(%d,%d) %7.2f %7.2f  %s  feeds     %s" $i $j $x $y $net [join $pads "  "]]
+    set pad_text {}
+    foreach pad $pads {
+        lappend pad_text [format "%.3f %.3f %.3f %.3f" {*}$pad]
+    }
+    puts $bump_file [format "(%d,%d) %7.2f %7.2f  %s  feeds     %s" $i $j $x $y $net [join $pad_text "  "]]
 }
 close $bump_file
 puts "bumps:"
