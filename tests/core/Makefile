@@ -3,7 +3,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 BUILD := $(ROOT)/build/core
 SOURCES := $(ROOT)/rtl/tdr_pkg.sv $(filter-out $(ROOT)/rtl/tdr_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
            $(wildcard $(ROOT)/rtl/models/*.sv) $(wildcard $(ROOT)/tb/models/*.sv)
-TESTS := latency random full bank_pattern errors timeout
+TESTS := latency random full bank_pattern errors timeout same_edge
 THREADS ?= 4
 
 build: $(BUILD)/obj/Vcore_tb

@@ -154,8 +154,9 @@ module core_tb;
     cycle <= cycle + 1;
   end
 
-  // descriptor port
-  always @(posedge clk) begin
+  // Descriptor port. It is handled first on each edge, so that a beat on the same edge sees
+  // its descriptor.
+  task automatic take_descriptor();
     if (desc_valid && desc_ready) begin
       int slot;
       slot = accepted % 128;
@@ -184,7 +185,7 @@ module core_tb;
     if (!desc_ready && armed) begin
       desc_ready_low++;
     end
-  end
+  endtask
 
   always @(negedge clk) begin
     if (descriptor_queue.size() > 0) begin
@@ -200,6 +201,7 @@ module core_tb;
   bit     half_valid [2];
 
   always @(posedge clk) begin
+    take_descriptor();
     if (ret_valid && ret_ready) begin
       for (int h = 0; h < 2; h++) begin
         if (half_valid[h]) begin
@@ -584,6 +586,45 @@ module core_tb;
     wait_idle(200);
   endtask
 
+  task automatic run_same_edge();
+    // a return on the edge that accepts its descriptor, then one on the next edge
+    block_t entry;
+    beat_percent = 0;
+    entry.outcome = 0;
+    descriptor_queue.push_back(make_descriptor(2, 4'b0011));
+    entry.slot = 0;
+    entry.block = 1;
+    entry.data = {4{32'h0badcafe}};
+    beat_queue.push_back(entry);
+    entry.slot = -1;
+    beat_queue.push_back(entry);
+    entry.slot = 0;
+    entry.block = 0;
+    entry.data = {4{32'h600df00d}};
+    beat_queue.push_back(entry);
+    entry.slot = -1;
+    beat_queue.push_back(entry);
+    bypass_checks = 0;
+    wait (accepted == 1);
+    @(negedge clk);
+    waiting.delete();
+    slot_block[0][0] = {4{32'h600df00d}};
+    slot_block[0][1] = {4{32'h0badcafe}};
+    wait_idle(100);
+    if (bypass_checks != 1) begin
+      fail($sformatf("%0d blocks checked against the port register", bypass_checks));
+    end
+  endtask
+
+  // blocks checked against the descriptor in the port register
+  int bypass_checks = 0;
+
+  always @(posedge clk) begin
+    if (armed && dut.u_tracker.check_present[0] && dut.u_tracker.g_check[0].hit) begin
+      bypass_checks++;
+    end
+  end
+
   task automatic run_timeout();
     block_t entry;
     axi_write(12'h008, 32'd20);
@@ -642,6 +683,7 @@ module core_tb;
       "bank_pattern": run_bank_pattern();
       "errors": run_errors();
       "timeout": run_timeout();
+      "same_edge": run_same_edge();
       default: run_random(1500);
     endcase
     if (seen_err_slot != expected_err_slot || seen_err_mask != expected_err_mask
