@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Timing is the slow corner in
+``func`` unless a row says otherwise. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`trial_synthesis`
+     - 46a67dd
+     - synthesis, 16 and 8 lanes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,229 (16 lanes), 10,843 (8 lanes), macros included
