@@ -24,12 +24,28 @@ foreach line [split $log \n] {
 # Every endpoint constrained, every register clocked
 # In scan shift, OpenSTA passes no clock through a clock gate whose SE is held at 1, so the registers
 # behind the gates show as unclocked there. Sign-off times them; here that mode's setup is not checked.
+# Until the chains are stitched, the scan flops' open SI pins are unconstrained endpoints, and only they
+# are let pass.
 if {![string match *scan_shift* $sdc]} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     set log [string trim [utl::teeStringEnd]]
-    if {$log ne ""} {
-        fail "[file tail $sdc]: check_setup reports\n$log"
+    set open_inputs 0
+    set reported {}
+    foreach line [split $log \n] {
+        set pin [string trim $line]
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+        if {[file tail $pin] eq "SI" && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+            incr open_inputs
+        } elseif {![regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} {
+            lappend reported $line
+        }
+    }
+    if {[llength $reported]} {
+        fail "[file tail $sdc]: check_setup reports\n[join $reported \n]"
+    }
+    if {$open_inputs} {
+        puts "note [file tail $sdc]: $open_inputs scan inputs open until the chains are stitched"
     }
 }
 

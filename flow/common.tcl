@@ -49,13 +49,15 @@ proc set_design_settings {} {
 }
 
 # Stage databases
-# A database is written under a temporary name and renamed, so a failed stage leaves none.
+# Cells added by repair get their supply pins connected before the save. A database is written under
+# a temporary name and renamed, so a failed stage leaves none.
 proc load_stage {name} {
     read_db $::flow_build/$name.odb
     set_design_settings
 }
 
 proc save_stage {name} {
+    global_connect
     write_db $::flow_build/$name.odb.partial
     file rename -force $::flow_build/$name.odb.partial $::flow_build/$name.odb
 }

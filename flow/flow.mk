@@ -116,8 +116,9 @@ flow-ci: $(FLOW_BUILD)/4_1_global_place.odb
 # Floorplan and scan targets
 # floorplan-check-cases shows the check passing on a correct pin excerpt and failing on a wrong one.
 floorplan-check: $(FLOW_BUILD)/2_floorplan.odb
-	@set -o pipefail; FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLACED_DB=$(or $(PLACED_DB),$(abspath $(FLOW_BUILD))/4_place.odb) \
-	    $(OPENROAD_RUN) tests/floorplan_check/check.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check.log
+	@set -o pipefail; for database in $(abspath $(FLOW_BUILD))/2_floorplan.odb $(or $(PLACED_DB),$(abspath $(FLOW_BUILD))/4_place.odb); do \
+	    CHECK_DB=$$database $(OPENROAD_RUN) tests/floorplan_check/check.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check_$$(basename $$database .odb).log || exit 1; \
+	done
 
 floorplan-check-cases:
 	CHECK_DEF=tests/cases/pins_on_their_edges.def $(OPENROAD_RUN) tests/floorplan_check/check.tcl

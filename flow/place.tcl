@@ -15,5 +15,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 4_place
 report_vt_mix 4_place
-report_cell_usage -verbose > $flow_build/reports/4_place.cells.rpt
+report_cell_usage -verbose -file $flow_build/reports/4_place.cells.rpt
 save_stage 4_place

@@ -1,7 +1,8 @@
 # Floorplan and scan targets of the placed design
 #
-# Reads FLOORPLAN_DB for the utilization and PLACED_DB for the rest. With CHECK_DEF, only the pin sides
-# of that DEF are checked. REQUIRE_CHAINS=1 turns unstitched scan chains into a failure.
+# CHECK_DB names the database: at the floorplan the outline and utilization are checked, after placement
+# the rest. With CHECK_DEF, only the pin sides of that DEF are checked. REQUIRE_CHAINS=1 turns
+# unstitched scan chains into a failure.
 set project_root [file normalize [file dirname [info script]]/../..]
 set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_root/build/flow"}]
 source $project_root/flow/targets.tcl
@@ -49,7 +50,7 @@ set pin_rules {
     west {M4 M6} {clk axi_clk rst_n axi_rst_n}
     west {M4 M6} scan_*
 }
-proc check_pins {} {
+proc check_pins {{whole_design 1}} {
     global pin_rules
     set block [ord::get_db_block]
     lassign [outline] width height notch_x notch_y
@@ -105,6 +106,9 @@ proc check_pins {} {
         }
         incr checked
     }
+    if {$whole_design && [dict size $texel_x] != 16} {
+        fail "pins: [dict size $texel_x] texels found on the south edge, expected 16"
+    }
     set previous -1
     foreach texel [lsort -integer [dict keys $texel_x]] {
         set positions [lsort -integer [dict get $texel_x $texel]]
@@ -121,39 +125,41 @@ proc check_pins {} {
 if {[info exists ::env(CHECK_DEF)]} {
     read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
     read_def $::env(CHECK_DEF)
-    check_pins
+    check_pins 0
     puts "floorplan check ([file tail $::env(CHECK_DEF)], pins only): $failures failures"
     exit [expr {$failures > 0}]
 }
 
-# Utilization at the floorplan
-read_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$flow_build/2_floorplan.odb"}]
+read_db $::env(CHECK_DB)
+puts "database: [file tail $::env(CHECK_DB)]"
 lassign [outline] width height notch_x notch_y margin
-set block [ord::get_db_block]
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+# Utilization at the floorplan
+if {[file tail $::env(CHECK_DB)] eq "2_floorplan.odb"} {
+    set block [ord::get_db_block]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP"} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+    set utilization [expr {100 * $area / $core_area}]
+    if {abs($utilization - 100 * $target_utilization) > 0.5} {
+        fail [format "utilization: %.2f%% of the L at the floorplan, target %.0f%%" $utilization [expr {100 * $target_utilization}]]
+    } else {
+        pass [format "utilization: %.2f%% of the L's %.1f um2 core at the floorplan" $utilization $core_area]
+    }
+    if {abs($width / $height - 1.2) > 0.002 || abs($notch_x / $width - 0.6) > 0.002 || abs($notch_y / $height - 0.6) > 0.004} {
+        fail [format "outline: W %.3f, H %.3f, notch at (%.3f, %.3f) um is not the 1.2 by 0.6 L" $width $height $notch_x $notch_y]
+    } else {
+        pass [format "outline: W %.3f um, H %.3f um, notch at (%.3f, %.3f) um" $width $height $notch_x $notch_y]
+    }
+    puts "floorplan check: $failures failures"
+    exit [expr {$failures > 0}]
 }
-set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
-set utilization [expr {100 * $area / $core_area}]
-if {abs($utilization - 100 * $target_utilization) > 0.5} {
-    fail [format "utilization: %.2f%% of the L at the floorplan, target %.0f%%" $utilization [expr {100 * $target_utilization}]]
-} else {
-    pass [format "utilization: %.2f%% of the L's %.1f um2 core at the floorplan" $utilization $core_area]
-}
-if {abs($width / $height - 1.2) > 0.002 || abs($notch_x / $width - 0.6) > 0.002 || abs($notch_y / $height - 0.6) > 0.004} {
-    fail [format "outline: W %.3f, H %.3f, notch at (%.3f, %.3f) um is not the 1.2 by 0.6 L" $width $height $notch_x $notch_y]
-} else {
-    pass [format "outline: W %.3f um, H %.3f um, notch at (%.3f, %.3f) um" $width $height $notch_x $notch_y]
-}
-ord::clear
 
 # Placed design
-set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$flow_build/4_place.odb"}]
-read_db $placed
-puts "placed design: [file tail $placed]"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 check_pins
