@@ -217,9 +217,10 @@ module tdr_ingress
         .gated_clk (entry_clk)
       );
 
+      // The gate opens only with one of the two loads, so an AND-OR of the halves will do.
       always_ff @(posedge entry_clk) begin
-        slot <= load_half1[j] ? half_slot[1] : half_slot[0];
-        data <= load_half1[j] ? half_data[1] : half_data[0];
+        slot <= ({SLOT_BITS{load_half0[j]}} & half_slot[0]) | ({SLOT_BITS{load_half1[j]}} & half_slot[1]);
+        data <= ({BLOCK_BITS{load_half0[j]}} & half_data[0]) | ({BLOCK_BITS{load_half1[j]}} & half_data[1]);
       end
 
       assign entry_slot[j] = slot;
