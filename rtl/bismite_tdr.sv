@@ -242,20 +242,21 @@ module bismite_tdr
 
   // texel port
   tdr_output u_output (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .in_valid    (stage_valid),
-    .in_pass     (stage_pass),
-    .in_texels   (lane_texels),
-    .in_slot     (stage_slot),
-    .advance     (advance),
-    .tex_valid   (tex_valid),
-    .tex_ready   (tex_ready),
-    .tex_data    (tex_data),
-    .tex_slot    (tex_slot),
-    .count_quad  (count_quad),
-    .count_stall (count_stall)
+    .clk           (clk),
+    .rst           (rst),
+    .reset_pending (reset_pending),
+    .scan_en       (scan_en),
+    .in_valid      (stage_valid),
+    .in_pass       (stage_pass),
+    .in_texels     (lane_texels),
+    .in_slot       (stage_slot),
+    .advance       (advance),
+    .tex_valid     (tex_valid),
+    .tex_ready     (tex_ready),
+    .tex_data      (tex_data),
+    .tex_slot      (tex_slot),
+    .count_quad    (count_quad),
+    .count_stall   (count_stall)
   );
 
   // registers and counters

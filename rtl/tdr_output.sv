@@ -10,6 +10,7 @@ module tdr_output
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   reset_pending,
   input  logic                   scan_en,
   input  logic                   in_valid,
   input  logic                   in_pass,
@@ -99,8 +100,10 @@ module tdr_output
     tex_slot <= skid_full ? skid_slot : in_slot;
   end
 
+  // tex_valid falls an edge ahead of the reset, so that no quad transfers on the edge that resets
+  // the filter input
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || reset_pending) begin
       tex_valid <= 1'b0;
     end else begin
       tex_valid <= ~port_free | skid_full | quad_arrives;

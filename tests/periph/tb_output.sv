@@ -23,6 +23,7 @@ module tb_output;
   tdr_output dut (
     .clk         (clk),
     .rst         (rst),
+    .reset_pending (rst),
     .scan_en     (1'b0),
     .in_valid    (in_valid),
     .in_pass     (in_pass),
