@@ -58,3 +58,20 @@ reason = "the flow swaps flops for scan flops and stitches the chains after plac
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Supply enters only at the package bumps that lie inside the L (the bump list that flow/floorplan.tcl
+# writes), five points on each bump's M9 pad
+sources.VDD = [
+    ["M9", 25.000, 25.000], ["M9", 19.000, 19.000], ["M9", 31.000, 19.000], ["M9", 19.000, 31.000], ["M9", 31.000, 31.000],
+    ["M9", 25.000, 125.000], ["M9", 19.000, 119.000], ["M9", 31.000, 119.000], ["M9", 19.000, 131.000], ["M9", 31.000, 131.000],
+    ["M9", 75.000, 75.000], ["M9", 69.000, 69.000], ["M9", 81.000, 69.000], ["M9", 69.000, 81.000], ["M9", 81.000, 81.000],
+    ["M9", 125.000, 25.000], ["M9", 119.000, 19.000], ["M9", 131.000, 19.000], ["M9", 119.000, 31.000], ["M9", 131.000, 31.000],
+    ["M9", 173.194, 75.000], ["M9", 169.000, 69.000], ["M9", 177.388, 69.000], ["M9", 169.000, 81.000], ["M9", 177.388, 81.000],
+]
+sources.VSS = [
+    ["M9", 25.000, 75.000], ["M9", 19.000, 69.000], ["M9", 31.000, 69.000], ["M9", 19.000, 81.000], ["M9", 31.000, 81.000],
+    ["M9", 75.000, 25.000], ["M9", 69.000, 19.000], ["M9", 81.000, 19.000], ["M9", 69.000, 31.000], ["M9", 81.000, 31.000],
+    ["M9", 75.000, 125.000], ["M9", 69.000, 119.000], ["M9", 81.000, 119.000], ["M9", 69.000, 131.000], ["M9", 81.000, 131.000],
+    ["M9", 125.000, 75.000], ["M9", 119.000, 69.000], ["M9", 131.000, 69.000], ["M9", 119.000, 81.000], ["M9", 131.000, 81.000],
+    ["M9", 173.194, 25.000], ["M9", 169.000, 19.000], ["M9", 177.388, 19.000], ["M9", 169.000, 31.000], ["M9", 177.388, 31.000],
+]
