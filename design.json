@@ -32,7 +32,7 @@
       "+test=bank_pattern",
       "+test=stalls",
       "+test=errors,late_block",
-      "+test=core_reset",
+      "+test=core_reset,scan_reset",
       "+test=axi_reset",
       "+test=axi",
       "+test=vectors",

@@ -180,13 +180,10 @@ module bismite_tdr_tb;
   bit axi_probe = 1;
   bit axi_abort = 0;
 
-  // Edges on which no transfer may complete, for readies and for valids
+  // Edges on which no transfer may complete. In the core domain tex_valid falls with the readies, so no quad
+  // transfers on the edge that resets the logic.
   function automatic bit core_ready_low(input longint at_edge);
     return at_edge >= core_fall + RESET_EDGE && (core_rise < core_fall || at_edge <= core_rise + 3);
-  endfunction
-
-  function automatic bit core_valid_low(input longint at_edge);
-    return at_edge > core_fall + RESET_EDGE && (core_rise < core_fall || at_edge <= core_rise + 3);
   endfunction
 
   // The bench's own core-side units are held in reset after these edges
@@ -782,7 +779,7 @@ module bismite_tdr_tb;
       desc_done = 0;
       ret_done = 0;
     end
-    if (core_valid_low(edge_number) && sampled_tex_valid) begin
+    if (core_ready_low(edge_number) && sampled_tex_valid) begin
       fail("tex_valid high while the core domain is in reset");
       tex_done = 0;
     end
@@ -1427,6 +1424,7 @@ module bismite_tdr_tb;
         "late_block": test_late_block();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
+        "scan_reset": test_scan_reset();
         "axi": test_axi();
         "vectors": test_vectors();
         "random": test_random();

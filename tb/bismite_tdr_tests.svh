@@ -213,6 +213,60 @@
         push_beat(request, block, queued_block(request, block), -2, 0, '0, 0, -1);
       end
     drain(20000);
+    check_counters("bank pattern, random masks");
+
+    // Rounds of single-block quads that read all sixteen texels of their block, so that every data bit of a
+    // queue entry shows. All descriptors of a round are in before its blocks come back to back, two a beat into
+    // one bank in random age order and with some repeats, so the queue fills to its depth while younger blocks
+    // wait. The round sizes move the slot wrap through the queues.
+    tex_mode = READY_ALWAYS;
+    for (int round = 0; round < 24; round++) begin
+      int bank = round % 4;
+      int count = 30 + 2 * random_below(20);
+      int round_requests[$];
+      int round_blocks[$];
+      logic [127:0] round_data[$];
+      int order[$];
+      int halves[$];
+      logic [127:0] half_data[$];
+      int first;
+      int second;
+
+      base = future_request(0);
+      for (int i = 0; i < count; i++) begin
+        slot = future_slot(0);
+        block = (bank + 4 - slot % 4) % 4;
+        item = random_item(random_below(3), 4'b0001 << block);
+        item.desc = whole_block_desc(desc_format(item.desc), block);
+        item.send = 4'd0;
+        desc_queue.push_back(item);
+        round_requests.push_back(base + i);
+        round_blocks.push_back(block);
+        round_data.push_back(item.blocks[128*block +: 128]);
+        order.push_back(i);
+      end
+      order.shuffle();
+      foreach (order[i]) begin
+        halves.push_back(order[i]);
+        half_data.push_back(round_data[order[i]]);
+        if (chance(15)) begin
+          halves.push_back(order[random_below(i + 1)]);
+          half_data.push_back(random_block());
+        end
+      end
+      wait_requests(base + count, 400);
+      for (int j = 0; j < halves.size(); j += 2) begin
+        first = halves[j];
+        if (j + 1 < halves.size()) begin
+          second = halves[j + 1];
+          push_beat(round_requests[first], round_blocks[first], half_data[j], round_requests[second],
+                    round_blocks[second], half_data[j + 1], 0, -1);
+        end else
+          push_beat(round_requests[first], round_blocks[first], half_data[j], -2, 0, '0, 0, -1);
+      end
+      drain(4000);
+    end
+    check_counters("bank pattern, queues filled in random age order");
   endtask
 
   // Filter stalls at every phase of the pipeline, with all slots in use
@@ -747,6 +801,98 @@
     end
     drain(3000);
     set_timeout(0);
+  endtask
+
+  // One-edge core reset in scan mode, driven at the drive point after an edge. The logic resets on the next edge,
+  // and a descriptor and an empty beat offered after it are accepted on the edge after that.
+  task automatic scan_core_reset(input int tag);
+    longint reset_edge;
+    desc_item_t item;
+
+    rst_n = 1'b0;
+    @(cycle_done);
+    reset_edge = edge_number;
+    rst_n = 1'b1;
+    reset_core_model();
+    hold_pending = 0;
+    traffic_defaults();
+    item = random_item(random_below(3), 4'b0000);
+    item.tag = tag;
+    desc_queue.push_back(item);
+    push_slot_beat(2'b00, 0, 0, 0, 0, tag);
+    @(cycle_done);
+    if (sampled_desc_ready || sampled_ret_ready || sampled_tex_valid)
+      fail($sformatf("scan mode: desc_ready %0d ret_ready %0d tex_valid %0d after the core reset edge %0d",
+                     sampled_desc_ready, sampled_ret_ready, sampled_tex_valid, reset_edge));
+    wait_cycles(2);
+    if (requests.size() != 1 || requests[0].tag != tag || requests[0].accept_edge != reset_edge + 2)
+      fail($sformatf("scan mode: the first descriptor after the core reset on edge %0d was not accepted on edge %0d",
+                     reset_edge, reset_edge + 2));
+    if (!beat_accept_edge.exists(tag) || beat_accept_edge[tag] != reset_edge + 2)
+      fail($sformatf("scan mode: the first beat after the core reset on edge %0d was not accepted on edge %0d",
+                     reset_edge, reset_edge + 2));
+  endtask
+
+  // Resets in scan mode, which bypasses both synchronizers, so each reset input acts on the next edge
+  task automatic test_scan_reset();
+    localparam int T = 12;
+    desc_item_t item;
+    int request;
+    int tag = 4000;
+    logic [1:0] response;
+
+    traffic_defaults();
+    drain(2000);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+
+    // A one-edge core reset at each offset from a head slot's timeout, with the filter stalled in every other
+    // round, so that a timeout or a stall is still on its way to its counter at some reset edge. Every counter
+    // reads its reset value after it, apart from the one descriptor sent since.
+    set_timeout(T);
+    for (int offset = 0; offset < 20; offset++) begin
+      request = future_request(0);
+      item = random_item(random_below(3), 4'b0011);
+      item.send = 4'b0001;
+      desc_queue.push_back(item);
+      if (offset % 2 == 1)
+        for (int i = 0; i < T + 40; i++)
+          tex_pattern.push_back(1'b0);
+      wait_requests(request + 1, 100);
+      while (edge_number < requests[request].accept_edge + T + offset)
+        @(cycle_done);
+      scan_core_reset(++tag);
+      drain(200);
+      check_counters($sformatf("scan mode, core reset %0d edges after a descriptor with TIMEOUT at %0d", T + offset, T));
+      check_status_idle("STATUS after a core reset in scan mode");
+    end
+
+    // A one-edge AXI reset, with TIMEOUT back at 0 and the readies low only after that edge
+    set_timeout(16'h2345);
+    @(axi_done);
+    axi_rst_n = 1'b0;
+    @(axi_done);
+    axi_rst_n = 1'b1;
+    timeout_value = '0;
+    @(axi_done);
+    if (sampled_awready || sampled_wready || sampled_arready)
+      fail($sformatf("scan mode: awready %0d wready %0d arready %0d after the AXI reset edge", sampled_awready,
+                     sampled_wready, sampled_arready));
+    @(axi_done);
+    if (!sampled_awready || !sampled_wready || !sampled_arready)
+      fail($sformatf("scan mode: awready %0d wready %0d arready %0d on the second AXI edge after the reset",
+                     sampled_awready, sampled_wready, sampled_arready));
+    expect_register(ADDRESS_TIMEOUT, 32'd0, "TIMEOUT after a one-edge AXI reset in scan mode");
+    axi_write(ADDRESS_TIMEOUT, 32'h0000_0345, 4'hF, TOGETHER, 0, 0, response);
+    if (response !== OKAY)
+      fail($sformatf("TIMEOUT write after the AXI reset in scan mode answered %0d", response));
+    timeout_value = 16'h0345;
+    expect_register(ADDRESS_TIMEOUT, 32'h0000_0345, "TIMEOUT written after the AXI reset in scan mode");
+
+    set_timeout(0);
+    @(cycle_done);
+    scan_mode = 1'b0;
+    wait_cycles(4);
   endtask
 
   // Every register and the AXI4-Lite rules
