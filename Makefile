@@ -17,8 +17,19 @@ help:
 -include tb/bench.mk
 -include flow/flow.mk
 
-# sign-off command, checks that need only the sources
+# Sign-off command, checks that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
-.PHONY: help signoff-function
+# Early sign-off of the database that CI places
+signoff-early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_1_global_place.odb --out build/signoff/early
+
+# CI
+# The function checks and the flow run side by side, then the early sign-off of the placed database.
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory floorplan-check-cases
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-function signoff-early
+
+.PHONY: help signoff-function signoff-early ci
