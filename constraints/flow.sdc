@@ -8,6 +8,7 @@ source $constraints_dir/derates.sdc
 source $constraints_dir/ports.sdc
 
 # scan_en and scan_mode change only around scan shift, whose 10 ns clock spans ten core periods, so
-# their paths to every scan flop and reset get ten cycles for setup. Hold stays at the launch edge.
+# their paths to every scan flop and reset get ten cycles for setup.
 set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
+# Their hold check stays at the launch edge.
 set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]

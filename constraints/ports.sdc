@@ -46,9 +46,10 @@ set_port_budget $core_clock [expr {0.5 * 937}] scan_*
 
 # Resets
 # rst_n and axi_rst_n are asynchronous and enter two-flop synchronizers. A zero input delay on each
-# one's own clock gives it a clocked arrival. The bound of one core period below replaces the setup
-# check, and the hold check is dropped, since the synchronizer's first stage may go metastable.
+# one's own clock gives it a clocked arrival.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
+# The resets keep a bound of one core period to their synchronizers, and through the scan bypass to every flop.
 set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# Their hold check is dropped, since a synchronizer's first stage may go metastable.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

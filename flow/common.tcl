@@ -65,7 +65,7 @@ proc save_stage {name} {
 proc report_stage_timing {name} {
     set file $::flow_build/reports/$name.timing.rpt
     file mkdir [file dirname $file]
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $file
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $file
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
     set worst [sta::worst_slack_cmd max]
     set total [sta::total_negative_slack_cmd max]

@@ -1,0 +1,107 @@
+# Clock trees, port budgets against them, and timing repair at both corners
+source [file dirname [info script]]/common.tcl
+source $project_root/tools/stage_report.tcl
+load_stage 4_2_stitch
+read_sdc $flow_sdc
+set block [ord::get_db_block]
+set report_file $flow_build/reports/5_cts.clocks.rpt
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+
+# Macro clock pins
+# The tree builder would give the macros a tree of their own, clocked well apart from their pin
+# registers. Their clock pins are taken off the tree here and put on a leaf of the register tree below.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        lappend macro_clock_pins [list $inst $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# Clock trees
+# Clock wires are estimated on M5, since the platform's default is a thin layer's resistance.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Macro clock pins on the register tree
+# Each macro takes the leaf net of the nearest register of its own wrapper.
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+foreach item $macro_clock_pins {
+    lassign $item inst iterm source
+    set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach other [$block getInsts] {
+        if {![string match SDF* [[$other getMaster] getName]]} continue
+        if {[string first $prefix [$other getName]] != 0} continue
+        if {$nearest eq "" || [distance $other $x $y] < [distance $nearest $x $y]} {
+            set nearest $other
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no register of [$inst getName]'s wrapper on $source"
+    }
+    $iterm connect [[$nearest findITerm CLK] getNet]
+}
+
+detailed_placement
+estimate_parasitics -placement
+puts $report [clock_table "Clock trees as built"]
+
+# axi_clk balanced to clk
+# Every register access crosses between the two clocks, so the axi_clk tree, with its few
+# registers, gets buffers at its root until its mean insertion delay meets clk's at the slow corner.
+set delay_cell BUFx4_ASAP7_75t_L
+set root_net [[$block findBTerm axi_clk] getNet]
+set pin_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set root_location [list [expr {[$pin_box xMax] / 1000.0 + 3.0}] [expr {[$pin_box yMin] / 1000.0}]]
+set added 0
+for {set step 0} {$step < 40} {incr step} {
+    set summary [clock_insertion]
+    set clk_mean [lindex [dict get $summary clk slow] 0]
+    set axi_mean [lindex [dict get $summary axi_clk slow] 0]
+    if {$step > 0} {
+        set buffer_delay [expr {($axi_mean - $last_axi_mean)}]
+        if {$axi_mean + $buffer_delay / 2 >= $clk_mean} break
+    } elseif {$axi_mean >= $clk_mean} {
+        break
+    }
+    set last_axi_mean $axi_mean
+    insert_buffer -buffer_cell $delay_cell -net [$root_net getName] -location $root_location -buffer_name clock_delay_$step
+    incr added
+    estimate_parasitics -placement
+}
+puts $report "axi_clk root: $added delay buffers ($delay_cell)"
+detailed_placement
+estimate_parasitics -placement
+puts $report [clock_table "Clock trees balanced"]
+
+# Port budgets against the built trees
+set ::clock_tree_built 1
+source $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts $report [slack_table "Before repair"]
+
+# Timing repair at both corners
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts $report [clock_table "Clock trees after repair"]
+puts $report [slack_table "After repair"]
+puts $report [design_table 5_cts]
+close $report
+puts [read [open $report_file]]
+report_stage_timing 5_cts
+save_stage 5_cts

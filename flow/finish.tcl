@@ -1,0 +1,41 @@
+# Fill, final database, netlist and DEF, extraction and the final timing at both corners
+source [file dirname [info script]]/common.tcl
+source $project_root/tools/stage_report.tcl
+load_stage 6_2_route
+set ::clock_tree_built 1
+source $flow_sdc
+set_propagated_clock [all_clocks]
+set report_file $flow_build/reports/6_final.rpt
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+
+# Fill
+# Decaps take the gaps first and fillers close the rest, so every row is full from end to end.
+set fill_masters {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_L
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+# Final views
+# The DEF is written beside the GDS, since the layer tech file finds its LEFs relative to the DEF.
+save_stage 6_final
+write_def $flow_build/6_final.def
+write_verilog $flow_build/6_final.v -remove_cells [find_physical_only_masters]
+
+# Extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_build/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_build/6_final.spef
+}
+
+puts $report [slack_table "Routed, extracted, flow constraints"]
+puts $report [clock_table "Clock trees, routed and extracted"]
+puts $report [design_table 6_final]
+close $report
+puts [read [open $report_file]]
+report_stage_timing 6_final

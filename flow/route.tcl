@@ -1,0 +1,68 @@
+# Global routing with repair, then detailed routing
+source [file dirname [info script]]/common.tcl
+source $project_root/tools/stage_report.tcl
+load_stage 5_cts
+set ::clock_tree_built 1
+source $flow_sdc
+set_propagated_clock [all_clocks]
+set report_file $flow_build/reports/6_route.rpt
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+
+# Layers
+# Signals use M2 to M7 and clocks M4 to M7, as the platform sets them. M1 serves only for pin access,
+# and M8 and M9 carry only the supply.
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# Global routing
+# It stops with an error if overflow remains after its congestion iterations.
+global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/6_congestion.rpt
+estimate_parasitics -global_routing
+puts $report [slack_table "Global route"]
+
+# Repair on global route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/reports/6_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/reports/6_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts $report [slack_table "Global route after repair"]
+puts $report [clock_table "Clock trees at global route"]
+puts $report [design_table 6_1_global_route]
+flush $report
+save_stage 6_1_global_route
+
+# Convergence gate
+# Detailed routing takes most of the run, so a design that is far from timing closure stops here.
+set setup_limit -30.0
+set hold_limit -10.0
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < $setup_limit || $hold < $hold_limit} {
+    close $report
+    error [format "route: setup %.1f ps or hold %.1f ps beyond the limits of %.1f and %.1f ps at global route" \
+        $setup $hold $setup_limit $hold_limit]
+}
+
+# Detailed routing
+detailed_route -output_drc $flow_build/reports/6_route_drc.rpt -droute_end_iter 40 -verbose 1
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $flow_build/reports/6_antennas.rpt
+puts $report "detailed route: $violations violations"
+close $report
+puts [read [open $report_file]]
+if {$violations > 0} {
+    save_stage 6_2_route_failed
+    error "route: $violations violations remain after detailed routing"
+}
+save_stage 6_2_route
