@@ -75,3 +75,9 @@ sources.VSS = [
     ["M9", 125.000, 75.000], ["M9", 119.000, 69.000], ["M9", 131.000, 69.000], ["M9", 119.000, 81.000], ["M9", 131.000, 81.000],
     ["M9", 173.194, 25.000], ["M9", 169.000, 19.000], ["M9", 177.388, 19.000], ["M9", 169.000, 31.000], ["M9", 177.388, 31.000],
 ]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "tdr_slot_tracker"
+text = ["else if (replay_valid)"]
+reason = "With 8 lanes no slot is released while a read waits in the address register, so a lost read never has another read behind it and the replay entry never fills. The branch serves 16 lanes."

@@ -484,6 +484,37 @@
     drain(300);
     check_counters("repeats while the first copy is queued");
 
+    // Three single-block slots in one bank, the first two blocks in one beat, then beats of repeats of the head's
+    // block. The repeats are older than the second block, which stays queued until the head is released and is
+    // then the new head's block in a queue.
+    for (int round = 0; round < 16; round++) begin
+      int bank = round % 4;
+      int repeat_beats = 1 + round / 4;
+      int first_request;
+      int first_block;
+      logic [127:0] repeat_data;
+
+      first_request = future_request(0);
+      for (int i = 0; i < 3; i++) begin
+        slot = future_slot(0);
+        item = random_item(random_below(3), 4'b0001 << ((bank + 4 - slot % 4) % 4));
+        item.send = 4'd0;
+        desc_queue.push_back(item);
+      end
+      wait_requests(first_request + 3, 100);
+      first_block = lowest_block(desc_mask(requests[first_request].desc));
+      push_beat(first_request, first_block, random_block(), first_request + 1,
+                lowest_block(desc_mask(requests[first_request + 1].desc)), random_block(), 0, ++tag);
+      for (int r = 0; r < repeat_beats; r++) begin
+        repeat_data = random_block();
+        push_beat(first_request, first_block, repeat_data, first_request, first_block, repeat_data, 0, ++tag);
+      end
+      push_beat(first_request + 2, lowest_block(desc_mask(requests[first_request + 2].desc)), random_block(), -2, 0, '0, 0,
+                ++tag);
+      drain(200);
+    end
+    check_counters("repeats of the head's block ahead of the next slot's queued block");
+
     // Reserved format and reserved bits
     item = random_item(FORMAT_RESERVED, 4'b0101);
     desc_queue.push_back(item);
