@@ -20,7 +20,8 @@ proc read_physical_views {} {
 
 # Timing views
 # Standard cells come first, so that the SDC's units are theirs (ps and fF). The macro has a
-# typical view only, which serves both corners under its 10% derate.
+# typical view only, which serves both corners under its 10% derate. OpenSTA warns (STA-1140) when
+# the second corner reads that same file, which is expected here.
 # The kit's fast RVT SIMPLE library is a later release with more XOR and half-adder arcs than the
 # slow one, which OpenSTA reports once for each arc (STA-1111).
 source $platform_dir/liberty_suppressions.tcl
@@ -35,7 +36,9 @@ foreach corner {slow fast} tag {SS FF} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     read_liberty -corner $corner $flow_build/views/$macro_master.lib
+    suppress_message STA 1140
 }
+unsuppress_message STA 1140
 
 # Repair cells and parasitic estimates, once the design is linked
 # The flow adds no cells that synthesis may not use: tiny drives, scan flops and clock gates come only
@@ -66,7 +69,7 @@ proc report_stage_timing {name} {
     set file $::flow_build/reports/$name.timing.rpt
     file mkdir [file dirname $file]
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $file
-    report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $file
     set worst [sta::worst_slack_cmd max]
     set total [sta::total_negative_slack_cmd max]
     puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $name [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]

@@ -58,28 +58,41 @@ puts $report [clock_table "Clock trees as built"]
 
 # axi_clk balanced to clk
 # Every register access crosses between the two clocks, so the axi_clk tree, with its few
-# registers, gets buffers at its root until its mean insertion delay meets clk's at the slow corner.
+# registers, gets a string of buffers at its root until its mean insertion delay meets clk's at
+# the slow corner. One buffer is measured first, the rest follow from its delay.
 set delay_cell BUFx4_ASAP7_75t_L
-set root_net [[$block findBTerm axi_clk] getNet]
+set root_net [$block findNet axi_clk]
 set pin_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set root_location [list [expr {[$pin_box xMax] / 1000.0 + 3.0}] [expr {[$pin_box yMin] / 1000.0}]]
-set added 0
-for {set step 0} {$step < 40} {incr step} {
+set dbu [$block getDbUnitsPerMicron]
+set root_location [list [expr {double([$pin_box xMax]) / $dbu + 3.0}] [expr {double([$pin_box yMin]) / $dbu}]]
+proc mean_gap {} {
     set summary [clock_insertion]
-    set clk_mean [lindex [dict get $summary clk slow] 0]
-    set axi_mean [lindex [dict get $summary axi_clk slow] 0]
-    if {$step > 0} {
-        set buffer_delay [expr {($axi_mean - $last_axi_mean)}]
-        if {$axi_mean + $buffer_delay / 2 >= $clk_mean} break
-    } elseif {$axi_mean >= $clk_mean} {
-        break
-    }
-    set last_axi_mean $axi_mean
-    insert_buffer -buffer_cell $delay_cell -net [$root_net getName] -location $root_location -buffer_name clock_delay_$step
-    incr added
-    estimate_parasitics -placement
+    return [expr {[lindex [dict get $summary clk slow] 0] - [lindex [dict get $summary axi_clk slow] 0]}]
 }
-puts $report "axi_clk root: $added delay buffers ($delay_cell)"
+set added 0
+set gap [mean_gap]
+puts $report [format "axi_clk before balancing: %.1f ps earlier than clk at the slow corner" $gap]
+while {$gap > 0 && $added < 40} {
+    if {$added == 0} {
+        set count 1
+    } else {
+        set count [expr {int(round($gap / $buffer_delay))}]
+        if {$count == 0} break
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_cell -net axi_clk -location $root_location -buffer_name clock_delay_$added
+        incr added
+    }
+    estimate_parasitics -placement
+    set last_gap $gap
+    set gap [mean_gap]
+    set buffer_delay [expr {($last_gap - $gap) / $count}]
+    if {$buffer_delay <= 0} {
+        error "cts: a buffer at the axi_clk root added no delay"
+    }
+}
+puts $report [format "axi_clk root: %d delay buffers (%s), %.1f ps from clk at the slow corner" $added $delay_cell $gap]
+flush $report
 detailed_placement
 estimate_parasitics -placement
 puts $report [clock_table "Clock trees balanced"]
@@ -90,6 +103,7 @@ source $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts $report [slack_table "Before repair"]
+flush $report
 
 # Timing repair at both corners
 repair_timing -setup -repair_tns 100

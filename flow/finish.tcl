@@ -23,7 +23,15 @@ global_connect
 # The DEF is written beside the GDS, since the layer tech file finds its LEFs relative to the DEF.
 save_stage 6_final
 write_def $flow_build/6_final.def
-write_verilog $flow_build/6_final.v -remove_cells [find_physical_only_masters]
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog $flow_build/6_final.v -remove_cells $physical_only
 
 # Extraction
 define_process_corner -ext_model_index 0 X

@@ -44,8 +44,10 @@ set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 
 set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$notch_y - $margin}] \
     [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$height - $margin}] $margin [expr {$height - $margin}]]
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
-odb::dbStringProperty_create [ord::get_db_block] outline [list $width $height $notch_x $notch_y $margin]
+odb::dbStringProperty_create $block outline [list $width $height $notch_x $notch_y $margin]
 source $platform_dir/openRoad/make_tracks.tcl
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 puts [format "outline: W %.3f um, H %.3f um, notch at (%.3f, %.3f) um" $width $height $notch_x $notch_y]
 puts [format "outline: L core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
     $core_area $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
@@ -160,7 +162,7 @@ place_edge_pins $return_pins notch {M4 M6} [expr {$notch_y + 1}] [expr {$height 
 # Descriptors on the north edge of the west arm
 place_edge_pins [concat desc_valid desc_ready [bus_bits desc_data*]] north {M5} [expr {0.2 * $notch_x}] [expr {0.9 * $notch_x}]
 
-# Texels on the south edge, texel i in the i-th sixteenth from the west, handshake and slot in the middle
+# Texels on the south edge in texel order from west to east, the handshake and slot between texels 7 and 8
 set texel_pins {}
 for {set texel 0} {$texel < 16} {incr texel} {
     if {$texel == 8} {

@@ -7,8 +7,6 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [[odb::dbStringProperty_find $block outline] getValue] width height notch_x notch_y margin
 
 # Supply nets
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

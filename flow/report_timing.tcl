@@ -9,7 +9,7 @@ estimate_parasitics -placement
 set file $flow_build/reports/$stage.$mode.timing.rpt
 file mkdir [file dirname $file]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $file
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
