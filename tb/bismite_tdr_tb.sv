@@ -318,6 +318,7 @@ module bismite_tdr_tb;
   int ret_single_percent = 0;
   int ret_empty_percent = 0;
   longint beat_accept_edge[int];
+  longint beats_refused = 0;
 
   // Filter
   int tex_mode = READY_ALWAYS;
@@ -815,6 +816,8 @@ module bismite_tdr_tb;
       desc_offered = 0;
       last_activity_edge = edge_number;
     end
+    if (sampled_ret_valid && !sampled_ret_ready)
+      beats_refused++;
     if (ret_done) begin
       beat = beat_current;
       if (beat.tag >= 0)

@@ -231,6 +231,7 @@
       logic [127:0] half_data[$];
       int first;
       int second;
+      longint refused;
 
       base = future_request(0);
       for (int i = 0; i < count; i++) begin
@@ -255,6 +256,7 @@
         end
       end
       wait_requests(base + count, 400);
+      refused = beats_refused;
       for (int j = 0; j < halves.size(); j += 2) begin
         first = halves[j];
         if (j + 1 < halves.size()) begin
@@ -265,6 +267,8 @@
           push_beat(round_requests[first], round_blocks[first], half_data[j], -2, 0, '0, 0, -1);
       end
       drain(4000);
+      if (beats_refused == refused)
+        fail($sformatf("bank pattern: ret_ready never fell in the round of %0d blocks into bank %0d", count, bank));
     end
     check_counters("bank pattern, queues filled in random age order");
   endtask
