@@ -352,8 +352,8 @@ Registers
      - ``STATUS``
      - RO
      - core
-     - bits 7:0 the slots in use (0 to 128), bits 14:8 the oldest slot in use
-       (the head)
+     - bits 7:0 the slots in use (0 to 128), bits 14:8 the head, which is
+       the next slot to be released
    * - 0x010
      - ``ERR_SLOT``
      - RW
@@ -440,8 +440,8 @@ previous edge. A slot is complete once every block of its mask has been
 stored. A slot whose mask is zero is complete at once.
 
 Release
-   Slots are released in allocation order. The oldest slot in use (the head)
-   is released once it is complete. With the filter ready, the quad of the
+   Slots are released in allocation order. The head, the oldest slot not yet
+   released, is released once it is complete. With the filter ready, the quad of the
    head slot is transferred at most 10 edges after the edge that accepted the
    beat carrying its last block (9 with 16 lanes). With 16 lanes one quad can
    leave every cycle, with 8 lanes one every two cycles.
@@ -475,9 +475,9 @@ Head-slot timeout
    stored, in which case the slot completes or times out once that block is
    stored. From the edge of a timeout release the slot is no longer awaiting
    blocks, so a late block for it is dropped and counted in ``ERR_SLOT``,
-   before the slot can be allocated again. A block that arrives after its
-   slot has been allocated to a new descriptor can't be told apart from a
-   block of the new owner.
+   before the slot can be allocated again. A block accepted on or after the
+   edge that accepts the slot's next descriptor can't be told apart from a
+   block of the new owner, and is checked against the new descriptor.
 
 Where requests meet
 -------------------
