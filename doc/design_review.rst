@@ -161,3 +161,20 @@ finding that is covered only by a run that has not been made yet says so.
        in ``ERR_REPEAT``.
      - ``test=errors`` (the head slot lacking only that block, with
        different data in the halves)
+   * - M1
+     - With a write queue of one entry, two beats already committed by the
+       registered ``ret_ready`` put three blocks on one bank and the queue
+       overflows. The plan's rule holds only for a depth of two or more.
+     - serious at depth 1
+     - The depth is 8, set by the traffic analysis.
+     - The pipeline model's ``fault_depth_one`` run, and
+       ``test=bank_pattern`` with the RTL's overflow assertion
+   * - M2
+     - A block that the cache sent while its slot was free, but that is
+       accepted on the edge that accepts the slot's next descriptor, is
+       stored as the new owner's block instead of being counted.
+     - minor
+     - None in the block. The cache must not send a return for a slot before
+       its descriptor has been accepted, which the interface requires; the
+       specification states the outcome.
+     - The slot model's ``fault_reuse_edge`` run

@@ -206,3 +206,42 @@ Coverage Improvement in DFT", section 2 (the interface between logic and a
 black box). Every macro input comes from a flop, the read port is registered
 at the macro, and an XOR tree of the macro's input flops feeds one scan flop,
 so the logic that only the macro's pins see is observed in every pattern.
+
+Protocol models
+---------------
+
+Reordering out-of-order returns is the block's main job, so the slot protocol
+and the ingress, tracker and release pipeline were model-checked in Murphi
+before the tracker's RTL was finalized (``make model``, with rumur). The first
+model follows the messages between the texture address unit, the cache, the
+block and the filter at two slots. The second follows the pipeline cycle by
+cycle at two or three slots, with every stage of the table above, the
+registered ``ret_ready`` rule, replay on a stall and the timeout. Both check
+ownership, data, order and deadlock. ``make model-faults`` turns each design
+rule off in turn, and every such run fails as it should. The models leave out
+the second lane pass of 8 lanes, resets, AXI, counter values, decoding,
+latency and throughput, and they never combine bad blocks with stalls, since
+that run did not finish within five minutes. Queue overflow at a depth of two
+or more is argued by hand, not checked.
+
+The models settled these points, which the RTL follows:
+
+* The ``ret_ready`` rule holds only for a queue depth of at least two. With a
+  depth of one, two committed beats put three blocks on one bank. The depth
+  is 8.
+* The head is the next slot to be released. A released slot waiting for its
+  read counts as the youngest in the queues' age order.
+* The write register takes the oldest of the queued blocks and the blocks
+  passing the tag check on that edge. The latency table needs this bypass.
+* Received bits are cleared when a descriptor is accepted, and a block
+  accepted on the same edge as its slot's descriptor is checked against that
+  descriptor. A stray block that the cache sent while the slot was free but
+  that is accepted on that edge is therefore stored, not counted.
+* A block of the head slot is never waiting in a write queue at the start of
+  a cycle, because the queues serve the oldest slot first. The timeout's wait
+  on queued blocks therefore never holds a release, and is kept as a guard.
+
+Each counterexample that a disabled rule produced (a late block after a
+timeout, a timeout on the edge that passes the head's block, a stall without
+replay, a slot freed at the macro read, the same block in both halves) is a
+directed case in the bench.
