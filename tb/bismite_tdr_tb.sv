@@ -968,6 +968,14 @@ module bismite_tdr_tb;
     axi_held_rdata = sampled_rdata;
     axi_held_rresp = sampled_rresp;
 
+    // One write and one read at a time. No address or data is taken while a write waits for its other half or its
+    // B response, and no read address while a read waits for its R response.
+    if ((axi_aw_done && (axi_writes_open - int'(axi_b_done) > 0 || axi_pending_aw > 0))
+        || (axi_w_done && (axi_writes_open - int'(axi_b_done) > 0 || axi_pending_w > 0)))
+      fail($sformatf("AXI write address %0d or data %0d taken while another write is open", axi_aw_done, axi_w_done));
+    if (axi_ar_done && axi_reads_open - int'(axi_r_done) > 0)
+      fail("AXI read address taken while another read waits for its response");
+
     // Responses only for requests
     axi_pending_aw += int'(axi_aw_done);
     axi_pending_w += int'(axi_w_done);

@@ -324,6 +324,26 @@
     drain(20000);
     check_counters("stalls with every slot in use");
 
+    // Zero-block quads, released as fast as the reads go, with every slot in use and one-cycle stalls at every
+    // phase of a read. A descriptor waits for each freed slot.
+    auto_traffic = 1;
+    auto_empty_percent = 100;
+    for (int i = 0; i < 200; i++)
+      tex_pattern.push_back(1'b0);
+    for (int gap = 1; gap <= 12; gap++)
+      for (int repeat_count = 0; repeat_count < 6; repeat_count++) begin
+        tex_pattern.push_back(1'b0);
+        for (int i = 0; i < gap; i++)
+          tex_pattern.push_back(1'b1);
+      end
+    while (tex_pattern.size() > 0)
+      @(cycle_done);
+    if (outstanding() < SLOTS - 8)
+      fail($sformatf("stalls: only %0d slots in use during the zero-block quads", outstanding()));
+    drain(20000);
+    check_counters("zero-block quads with one-cycle stalls");
+    auto_empty_percent = 0;
+
     // One stall of 1 to 8 cycles at each offset from the beat that completes three quads
     for (int offset = 1; offset <= 14; offset++)
       for (int length = 1; length <= 8; length++) begin
@@ -416,6 +436,30 @@
     wait_beat(tag, 100);
     drain(100);
     check_counters("blocks for free slots");
+
+    // A block for a slot on the edge that accepts the slot's descriptor is checked against that descriptor, so it is
+    // stored when in the mask and counted in ERR_MASK when not. One edge earlier the slot is free, and it counts in
+    // ERR_SLOT.
+    for (int round = 0; round < 6; round++) begin
+      request = future_request(0);
+      slot = future_slot(0);
+      item = random_item(random_below(3), 4'b0101);
+      item.send = (round % 3 == 0) ? 4'b0100 : 4'b0101;
+      push_slot_beat(2'b01 << (round % 2), slot, (round % 3 == 1) ? 1 : 0, slot, (round % 3 == 1) ? 1 : 0, ++tag);
+      if (round % 3 == 2)
+        item.wait_tag = tag;
+      desc_queue.push_back(item);
+      wait_requests(request + 1, 100);
+      wait_beat(tag, 100);
+      if (round % 3 != 2 && beat_accept_edge[tag] != requests[request].accept_edge)
+        fail($sformatf("stimulus: the beat for slot %0d went on edge %0d, its descriptor on edge %0d", slot,
+                       beat_accept_edge[tag], requests[request].accept_edge));
+      if (round % 3 == 2 && beat_accept_edge[tag] != requests[request].accept_edge - 1)
+        fail($sformatf("stimulus: the beat for slot %0d went on edge %0d, not just before its descriptor on edge %0d",
+                       slot, beat_accept_edge[tag], requests[request].accept_edge));
+      drain(100);
+    end
+    check_counters("blocks on and just before their descriptor's edge");
 
     // Blocks outside the mask, both halves and one
     request = future_request(0);
@@ -554,9 +598,18 @@
     set_timeout(0);
   endtask
 
-  // A head slot times out, its block comes around the release, and the slot is reused
+  // A head slot times out, its block comes around the release, and the slot is reused. The late block comes alone,
+  // behind a burst of younger blocks into its bank, with the filter stalled across the release, or in one beat with
+  // a block of the next slot for the same bank. It is stored and the quad decoded when it is checked before the
+  // release, and dropped as ERR_SLOT after it.
   task automatic test_late_block();
     localparam int T = 200;
+    localparam int ALONE = 0;
+    localparam int BURST = 1;
+    localparam int STALLED = 2;
+    localparam int PAIRED = 3;
+    localparam string VARIANT_NAMES[4] = '{"late block", "late block behind a burst", "late block, filter stalled",
+                                            "late block beside the next slot's block"};
     desc_item_t head_item;
     desc_item_t waiting_item;
     int head;
@@ -574,13 +627,26 @@
     int bank;
     int burst;
     int burst_first;
-    bit with_burst;
+    int variant;
+    int offset;
+    int next_block;
 
     traffic_defaults();
     set_timeout(T);
-    for (int round = 0; round < 19; round++) begin
-      int offset = (round < 13) ? round - 3 : round - 17;
-      with_burst = round >= 13;
+    for (int round = 0; round < 45; round++) begin
+      if (round < 13) begin
+        variant = ALONE;
+        offset = round - 3;
+      end else if (round < 19) begin
+        variant = BURST;
+        offset = round - 17;
+      end else if (round < 32) begin
+        variant = STALLED;
+        offset = round - 22;
+      end else begin
+        variant = PAIRED;
+        offset = round - 35;
+      end
       clear_counters();
       tag = 1000 + round;
       head = future_request(0);
@@ -590,16 +656,19 @@
       desc_queue.push_back(head_item);
       bank = (missing + future_slot(-1)) % 4;
 
-      // In the later rounds the youngest slots' blocks arrive as a burst into the same bank just ahead of it
-      burst = with_burst ? 16 : 0;
+      // fillers up to every slot in use, the youngest as a burst into the late block's bank
+      burst = (variant == BURST) ? 16 : 0;
       burst_first = future_request(SLOTS - 1 - burst);
+      next_block = (bank + 4 - future_slot(0) % 4) % 4;
       for (int i = 0; i < SLOTS - 1; i++) begin
-        if (i < SLOTS - 1 - burst)
-          filler = random_item(random_below(3), random_mask_of(1 + random_below(4)));
-        else begin
+        if (i >= SLOTS - 1 - burst) begin
           filler = random_item(random_below(3), 4'b0001 << ((bank + 4 - future_slot(0) % 4) % 4));
           filler.send = 4'd0;
-        end
+        end else if (i == 0 && variant == PAIRED) begin
+          filler = random_item(random_below(3), random_mask_of(1 + random_below(4)) | (4'b0001 << next_block));
+          filler.send[next_block] = 1'b0;
+        end else
+          filler = random_item(random_below(3), random_mask_of(1 + random_below(4)));
         desc_queue.push_back(filler);
       end
       waiting = future_request(0);
@@ -609,12 +678,23 @@
       waiting_item.delay = delays[(offset + 3) % 5];
       waiting_item.wait_tag = tag;
       desc_queue.push_back(waiting_item);
-      wait_requests(head + 1, 100);
+      wait_requests(head + 2, 100);
       start = requests[head].accept_edge;
+      if (variant == STALLED) begin
+        stall_from = start + T - 8;
+        stall_to = start + T + 30;
+      end
       for (int i = 0; i < burst; i += 2)
         push_beat(burst_first + i, (bank + 4 - (burst_first + i) % 4) % 4, random_block(), burst_first + i + 1,
                   (bank + 4 - (burst_first + i + 1) % 4) % 4, random_block(), start + T + offset - burst, -1);
-      push_beat(head, missing, head_item.blocks[128*missing +: 128], -2, 0, '0, start + T + offset, tag);
+      if (variant == PAIRED && round % 2 == 0)
+        push_beat(head, missing, head_item.blocks[128*missing +: 128], head + 1, next_block,
+                  random_block(), start + T + offset, tag);
+      else if (variant == PAIRED)
+        push_beat(head + 1, next_block, random_block(), head, missing, head_item.blocks[128*missing +: 128],
+                  start + T + offset, tag);
+      else
+        push_beat(head, missing, head_item.blocks[128*missing +: 128], -2, 0, '0, start + T + offset, tag);
       wait_requests(waiting + 1, 2 * T + 400);
       drain(2000);
       accepted = beat_accept_edge[tag] - start - T;
@@ -627,14 +707,14 @@
         outcome = "stored, slot timed out";
       else
         outcome = "dropped as ERR_SLOT, slot timed out";
-      if (with_burst)
-        $display("late block behind a burst: accepted at T + (%0d) after the head's descriptor: %s", accepted, outcome);
-      else
-        $display("late block: accepted at T + (%0d) after the head's descriptor: %s", accepted, outcome);
+      $display("%s: accepted at T + (%0d) after the head's descriptor: %s", VARIANT_NAMES[variant], accepted, outcome);
       if (accepted >= 5 && (!requests[head].timed_out || slot_errors != 1))
         fail($sformatf("late block accepted at T + (%0d), past the release bound, was not dropped as ERR_SLOT", accepted));
       if (accepted <= -3 && slot_errors != 0)
         fail($sformatf("block accepted at T + (%0d), before the timeout could release the slot, was dropped", accepted));
+      if (requests[head].timed_out && slot_errors == 0)
+        fail($sformatf("late block accepted at T + (%0d) was stored, yet its slot, which lacked only that block, timed out",
+                       accepted));
       if (timeouts != 32'(requests[head].timed_out))
         fail($sformatf("TIMEOUTS reads %0d for outcome '%s'", timeouts, outcome));
       check_counters("late block");
@@ -740,7 +820,8 @@
     set_timeout(0);
   endtask
 
-  // AXI reset alone in mid-traffic, swept over the phases of an AXI transfer
+  // AXI reset alone in mid-traffic, swept over the phases of an AXI transfer. In the last four rounds one half of
+  // the write is in and the other is still to come when the reset acts.
   task automatic test_axi_reset();
     logic [15:0] timeout;
     logic [31:0] value;
@@ -758,7 +839,7 @@
     ret_single_percent = 20;
     tex_mode = READY_RANDOM;
     tex_ready_percent = 80;
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 20; k++) begin
       hold = 2 + k % 4;
       timeout = 16'h1000 + 16'(k);
       set_timeout(timeout);
@@ -776,7 +857,11 @@
       accepted_before = axi_write_accept_edge;
       fork
         begin
-          axi_write(ADDRESS_COUNTERS + 4*ERR_RESERVED, $urandom, 4'hF, k % 3, k % 2, 2, write_response);
+          if (k < 16)
+            axi_write(ADDRESS_COUNTERS + 4*ERR_RESERVED, $urandom, 4'hF, k % 3, k % 2, 2, write_response);
+          else
+            axi_write(ADDRESS_COUNTERS + 4*ERR_RESERVED, $urandom, 4'hF, (k % 2 == 0) ? ADDRESS_FIRST : DATA_FIRST, 16, 2,
+                      write_response);
           if (axi_write_completed && write_response !== OKAY)
             fail($sformatf("ERR_RESERVED clear before the AXI reset answered %0d", write_response));
         end
@@ -999,6 +1084,57 @@
       axi_read(unmapped[i], i, value, response);
       if (response !== SLVERR || value !== 32'd0)
         fail($sformatf("read of unmapped %03h gave %08h and response %0d", unmapped[i], value, response));
+    end
+
+    // A second write and a second read offered at once behind the first ones, whose B and R responses wait six AXI
+    // cycles. Each is taken only after the response ahead of it.
+    begin
+      int address_count = 0;
+      int data_count = 0;
+      int read_count = 0;
+      int write_responses = 0;
+      int read_responses = 0;
+      int waited = 0;
+
+      @(axi_done);
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = ADDRESS_TIMEOUT;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'h0000_0111;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDRESS_ID;
+      while ((write_responses < 2 || read_responses < 2) && waited < 60) begin
+        @(axi_done);
+        waited++;
+        address_count += int'(axi_aw_done);
+        data_count += int'(axi_w_done);
+        read_count += int'(axi_ar_done);
+        s_axi_awvalid = address_count < 2;
+        s_axi_wvalid = data_count < 2;
+        s_axi_arvalid = read_count < 2;
+        if (data_count > 0)
+          s_axi_wdata = 32'h0000_0222;
+        if (read_count > 0)
+          s_axi_araddr = ADDRESS_CONFIG;
+        if (axi_b_done)
+          write_responses++;
+        if (axi_r_done) begin
+          if (axi_r_data !== ((read_responses == 0) ? 32'h5444_5201 : {16'd0, 8'd128, 8'(LANES)}))
+            fail($sformatf("read %0d of two back to back returned %08h", read_responses, axi_r_data));
+          read_responses++;
+        end
+        s_axi_bready = waited > 6;
+        s_axi_rready = waited > 6;
+      end
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      if (write_responses < 2 || read_responses < 2)
+        fail($sformatf("two writes and two reads back to back: %0d B and %0d R responses", write_responses,
+                       read_responses));
+      timeout_value = 16'h0222;
+      expect_register(ADDRESS_TIMEOUT, 32'h0000_0222, "TIMEOUT after two writes back to back");
+      set_timeout(0);
     end
 
     // STATUS with slots waiting for blocks
