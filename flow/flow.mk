@@ -115,7 +115,7 @@ flow-ci: $(FLOW_BUILD)/4_1_global_place.odb
 
 # Floorplan and scan targets
 # floorplan-check-cases shows the check passing on a correct pin excerpt and failing on a wrong one.
-floorplan-check: $(FLOW_BUILD)/2_floorplan.odb
+floorplan-check: $(FLOW_BUILD)/2_floorplan.odb $(if $(PLACED_DB),,$(FLOW_BUILD)/4_place.odb)
 	@set -o pipefail; for database in $(abspath $(FLOW_BUILD))/2_floorplan.odb $(or $(PLACED_DB),$(abspath $(FLOW_BUILD))/4_place.odb); do \
 	    CHECK_DB=$$database $(OPENROAD_RUN) tests/floorplan_check/check.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check_$$(basename $$database .odb).log || exit 1; \
 	done
