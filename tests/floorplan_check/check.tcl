@@ -253,47 +253,85 @@ if {$scan_flops == 0} {
 } elseif {$stitched < $scan_flops} {
     fail "chains: [expr {$scan_flops - $stitched}] of $scan_flops scan flops are not stitched"
 } else {
-    # Follow each chain from its input through buffers and inverters to its output
-    set chained 0
-    for {set chain 0} {$chain < 16} {incr chain} {
-        set net [[$block findBTerm scan_in\[$chain\]] getNet]
-        set length 0
-        set ended 0
-        while {!$ended} {
-            set next {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                    lappend next [[$inst findITerm QN] getNet]
-                    incr length
-                } elseif {[regexp {^(BUF|INV|HB|DLL)} $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal]} {
-                            lappend next [$output getNet]
+    # Follow each chain from its input to its output. A link may pass buffers and inverters, and the
+    # flop's QN also feeds the function, so the next link is the one SI pin or scan output that a
+    # net reaches through buffers and inverters alone.
+    proc chain_links {net} {
+        set found {}
+        set nets [list $net]
+        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+            set next_nets {}
+            foreach current $nets {
+                foreach bterm [$current getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} {
+                        lappend found [$bterm getName]
+                    }
+                }
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                        lappend found $inst
+                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next_nets [$output getNet]
+                            }
                         }
                     }
                 }
             }
+            set nets $next_nets
+        }
+        return $found
+    }
+    # Clock port of a flop, through clock gates, buffers and inverters
+    proc clock_port {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
             foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set ended 1
-                }
+                return [$bterm getName]
             }
-            if {!$ended} {
-                if {[llength $next] != 1} {
-                    fail "chains: chain $chain forks or stops after $length flops"
-                    break
-                }
-                set net [lindex $next 0]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            set input [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]
+            if {[$source findITerm $input] eq "NULL"} break
+            set net [[$source findITerm $input] getNet]
+        }
+        return unknown
+    }
+    set failed $failures
+    set chained 0
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set domains {}
+        set net [[$block findBTerm scan_in\[$chain\]] getNet]
+        set length 0
+        while 1 {
+            set links [chain_links $net]
+            if {[llength $links] != 1} {
+                fail "chains: chain $chain reaches [llength $links] links after $length flops"
+                break
             }
+            set link [lindex $links 0]
+            if {$link eq "scan_out\[$chain\]"} break
+            if {[string match scan_out* $link]} {
+                fail "chains: chain $chain ends at $link"
+                break
+            }
+            incr length
+            lappend domains [clock_port $link]
+            set net [[$link findITerm QN] getNet]
+        }
+        if {[llength [lsort -unique $domains]] > 1} {
+            fail "chains: chain $chain mixes the clocks [lsort -unique $domains]"
         }
         incr chained $length
     }
     if {$chained != $scan_flops} {
         fail "chains: 16 chains hold $chained of $scan_flops scan flops"
-    } else {
+    } elseif {$failures == $failed} {
         pass "chains: 16 chains hold all $scan_flops scan flops"
     }
 }
