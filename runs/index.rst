@@ -25,3 +25,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 13,229 (16 lanes), 10,843 (8 lanes), macros included
+   * - :doc:`placement`
+     - 24385d2
+     - detailed placement
+     - +0.005
+     - 0
+     - -0.011
+     - n/a
+     - n/a
+     - 22,083.6 (core, 53.1% used)
