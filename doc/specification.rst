@@ -245,3 +245,85 @@ Each counterexample that a disabled rule produced (a late block after a
 timeout, a timeout on the edge that passes the head's block, a stall without
 replay, a slot freed at the macro read, the same block in both halves) is a
 directed case in the bench.
+
+Size
+----
+
+``LANES`` is 16 or 8, since every value from 9 to 15 gives the same
+two-cycle interval as 8. Trial synthesis counted 81,899 cells with 16 lanes
+and 61,733 with 8 (:doc:`../runs/trial_synthesis`), so ``LANES`` is 8, the
+count nearer the planned 48,000. One quad then leaves every two cycles, and
+the latency is 10 cycles, at the bound. The count is well over the plan's
+estimate. A lane maps to about 2,500 cells against 1,800, and the write
+queues, eight entries of 128 bits in each of four banks, hold about 4,300 of
+the 10,816 flip-flops.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.2 times as wide (W) as it is tall
+(H), with the north-east notch at x > 0.6 W and y > 0.6 H for the texture
+cache's tag arrays. The L's area is 0.84 W H, or 1.008 H squared. The core,
+the L inset by 1.08 um, is sized by the floorplan script so that the scan
+netlist's cells and the macros fill 53% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - W x H
+     - 180.468 x 150.390 um
+   * - notch corner
+     - (108.270, 90.180) um
+   * - die, the L
+     - 22,793.5 um2
+   * - core
+     - 22,083.6 um2
+   * - cells and macros at the floorplan
+     - 9,144.9 + 2,528.1 um2, 52.86%
+
+These figures come from the placement run (:doc:`../runs/placement`). The
+outline is fixed at RTL freeze.
+
+Data flow sets the regions. Returns enter on the notch's west-facing edge, so
+the ingress registers and write queues sit at the inner corner. The nine
+macros stand in one row just south of the inner corner, with their top on the
+notch's south edge. Each bank's ``lo`` macro (MY) and ``hi`` macro (R0) face
+each other across a 16.2 um channel that holds the bank's registers and the
+hold buffers at the macro pins, neighbouring banks stand back to back, and the
+descriptor macro closes the row at the west end. The lanes fill the southern
+band, under the bumps, and the output registers line the south edge, where
+texel i's 32 pins sit in texel order from west to east on M3 and M5.
+Descriptors enter on M5 along the north edge of the west arm. AXI4-Lite,
+clocks, resets and scan use the west edge on M4 and M6. Signals route on M1
+to M7.
+
+Power
+-----
+
+Supply enters only at package bumps on a 50 um grid. The first bump is
+centred 25 um in from the south-west corner of the bounding box, and bump
+(i, j) is VDD when i + j is even. A bump feeds the block when its centre lies
+inside the L, and its 16 um landing pad on M9 is cut to the core.
+
+.. list-table:: Bumps at the frozen outline
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um)
+   * - VDD
+     - (25, 25), (25, 125), (75, 75), (125, 25), (175, 75)
+   * - VSS
+     - (25, 75), (75, 25), (75, 125), (125, 75), (175, 25)
+   * - neighbour (over the notch)
+     - (125, 125) VDD, (175, 125) VSS
+
+The grid has M1 and M2 rails, straps up to M7, and M8 and M9 as a power-only
+mesh with a landing pad under each bump. The IR limit is 3% per rail at 1.25
+times peak power. Static drop is linear in the load current, so sign-off
+holds each rail to 2.4% at the measured peak (the sustained workload), and
+the project's own report gives the figure at 1.25 times. Each macro counts
+2.5 mW. The kit's view of the macro carries internal power of its own, so the
+power run reads a run-time copy of the view without power groups, and 2.5 mW
+is added per instance.
