@@ -139,6 +139,7 @@
   // Single-block quads that all land in one staging bank, two a beat
   task automatic test_bank_pattern();
     desc_item_t item;
+    int tag = 5000;
     int base;
     int bank_requests[4][$];
     int bank_blocks[4][$];
@@ -271,6 +272,57 @@
         fail($sformatf("bank pattern: ret_ready never fell in the round of %0d blocks into bank %0d", count, bank));
     end
     check_counters("bank pattern, queues filled in random age order");
+
+    // Each queue driven, for every pair of entries i < f among the first six, into the state where the two halves
+    // of a beat load in reverse entry order. Six beats each put an old block straight into the write register and
+    // queue a young one in entries 0 to 5. Entry f then leaves as the oldest while two younger blocks take entries
+    // 6 and 7, and on the next edge entry i leaves while the halves of the eighth beat take entries f and i. A
+    // queued block between those two halves in age makes a wrong record of their order visible.
+    for (int bank = 0; bank < 4; bank++)
+      for (int f = 1; f < 6; f++)
+        for (int i = 0; i < f; i++) begin
+          int age_of_entry[6];
+          int next_age = 11;
+          int between = (i == 0) ? ((f == 1) ? 2 : 1) : 0;
+          int first_tag;
+          logic [127:0] pattern_data[16];
+
+          base = future_request(0);
+          for (int n = 0; n < 16; n++) begin
+            slot = future_slot(0);
+            block = (bank + 4 - slot % 4) % 4;
+            item = random_item(random_below(3), 4'b0001 << block);
+            item.desc = whole_block_desc(desc_format(item.desc), block);
+            item.send = 4'd0;
+            pattern_data[n] = item.blocks[128*block +: 128];
+            desc_queue.push_back(item);
+          end
+          for (int e = 0; e < 6; e++)
+            if (e == f)
+              age_of_entry[e] = 6;
+            else if (e == i)
+              age_of_entry[e] = 7;
+            else if (e == between)
+              age_of_entry[e] = 9;
+            else
+              age_of_entry[e] = next_age++;
+          wait_requests(base + 16, 200);
+          first_tag = tag + 1;
+          for (int c = 0; c < 6; c++)
+            push_beat(base + c, lowest_block(desc_mask(requests[base + c].desc)), pattern_data[c],
+                      base + age_of_entry[c], lowest_block(desc_mask(requests[base + age_of_entry[c]].desc)),
+                      pattern_data[age_of_entry[c]], 0, ++tag);
+          push_beat(base + 14, lowest_block(desc_mask(requests[base + 14].desc)), pattern_data[14], base + 15,
+                    lowest_block(desc_mask(requests[base + 15].desc)), pattern_data[15], 0, ++tag);
+          push_beat(base + 8, lowest_block(desc_mask(requests[base + 8].desc)), pattern_data[8], base + 10,
+                    lowest_block(desc_mask(requests[base + 10].desc)), pattern_data[10], 0, ++tag);
+          wait_beat(tag, 200);
+          if (beat_accept_edge[tag] != beat_accept_edge[first_tag] + 7)
+            fail($sformatf("stimulus: the eight beats into bank %0d took %0d edges", bank,
+                           beat_accept_edge[tag] - beat_accept_edge[first_tag] + 1));
+          drain(400);
+        end
+    check_counters("bank pattern, halves loaded in reverse entry order");
   endtask
 
   // Filter stalls at every phase of the pipeline, with all slots in use
@@ -460,6 +512,42 @@
       drain(100);
     end
     check_counters("blocks on and just before their descriptor's edge");
+
+    // Every slot, block and half through the tag check. In four passes over all slots, each slot's mask has two
+    // blocks and one is withheld to the end, so the slot still awaits blocks while the other is repeated and the
+    // blocks outside the mask come, each in both halves. The timeout is off meanwhile.
+    set_timeout(0);
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [3:0] pass_mask = (pass % 2 == 0) ? 4'b0011 : 4'b1100;
+      int early = (pass % 2 == 0) ? pass / 2 : 2 + pass / 2;
+      int late = (pass % 2 == 0) ? 1 - pass / 2 : 3 - pass / 2;
+      int outside[2];
+      int base_request;
+      int next;
+
+      outside[0] = (pass % 2 == 0) ? 2 : 0;
+      outside[1] = outside[0] + 1;
+      base_request = future_request(0);
+      for (int i = 0; i < SLOTS; i++) begin
+        item = random_item(random_below(3), pass_mask);
+        item.send = 4'd0;
+        desc_queue.push_back(item);
+      end
+      wait_requests(base_request + SLOTS, 400);
+      for (int i = 0; i < SLOTS; i += 2)
+        push_beat(base_request + i, early, random_block(), base_request + i + 1, early, random_block(), 0, -1);
+      for (int i = 0; i < SLOTS; i++) begin
+        next = base_request + (i + 1) % SLOTS;
+        push_beat(base_request + i, early, random_block(), next, early, random_block(), 0, -1);
+        push_beat(base_request + i, outside[0], random_block(), next, outside[1], random_block(), 0, -1);
+        push_beat(base_request + i, outside[1], random_block(), next, outside[0], random_block(), 0, -1);
+      end
+      for (int i = 0; i < SLOTS; i += 2)
+        push_beat(base_request + i, late, random_block(), base_request + i + 1, late, random_block(), 0, -1);
+      drain(4000);
+    end
+    check_counters("every slot, block and half through the tag check");
+    set_timeout(T);
 
     // Blocks outside the mask, both halves and one
     request = future_request(0);
