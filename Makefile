@@ -17,13 +17,22 @@ help:
 -include tb/bench.mk
 -include flow/flow.mk
 
+# Run-time view of the macro for the sign-off command, without its power groups
+SIGNOFF_VIEWS = build/views/fakeregfile_128x64.lib
+build/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib flow/strip_liberty_power.py
+	@mkdir -p $(@D)
+	python3 flow/strip_liberty_power.py $< $@
+
 # Sign-off command, checks that need only the sources
-signoff-function:
+signoff-function: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
-# Early sign-off of the database that CI places
-signoff-early: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_1_global_place.odb --out build/signoff/early
+# CI's flow through global placement, in a folder of its own, placed without the timing and
+# routability passes; then the early sign-off of that database
+CI_FLOW_BUILD = build/ci
+signoff-early: $(SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory flow-ci FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_QUICK_PLACE=1
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_BUILD)/4_1_global_place.odb --out build/signoff/early
 
 # CI
 # The function checks and the flow run side by side, then the early sign-off of the placed database.

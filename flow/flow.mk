@@ -70,6 +70,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_KEYS)/synth
 # Our own stages
 # Each saves its database under $(FLOW_BUILD) and its log under $(FLOW_LOGS).
 FLOW_STAGE = @set -o pipefail; mkdir -p $(FLOW_LOGS) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
+	FLOW_QUICK_PLACE=$(FLOW_QUICK_PLACE) \
 	$(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
 
 $(FLOW_KEYS)/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) FORCE
@@ -85,7 +86,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_KEYS)/pdn
 	$(call FLOW_STAGE,pdn,3_pdn)
 
 $(FLOW_KEYS)/global_place: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(SCAN_STITCH_TCL) FORCE
-	$(call flow_key,$(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(SCAN_STITCH_TCL),$(SCAN_STITCH_TCL))
+	$(call flow_key,$(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(SCAN_STITCH_TCL),$(SCAN_STITCH_TCL) quick=$(FLOW_QUICK_PLACE))
 
 $(FLOW_BUILD)/4_1_global_place.odb: $(FLOW_KEYS)/global_place
 	$(call FLOW_STAGE,global_place,4_1_global_place)
@@ -105,12 +106,16 @@ place-timing: $(FLOW_BUILD)/4_place.odb
 
 # CI: through global placement, then the checks
 # The flow's SDC with the placement, macro and supply checks, then each mode's SDC on its own.
+# The three mode checks run side by side, one thread each.
 flow-ci: $(FLOW_BUILD)/4_1_global_place.odb
 	$(call FLOW_STAGE,ci_check,ci_check)
-	@set -o pipefail; for mode in $(FLOW_MODES); do \
+	@status=0; for mode in $(FLOW_MODES); do \
 	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	    $(OPENROAD_RUN) flow/ci_check.tcl 2>&1 | tee $(FLOW_LOGS)/ci_check_$$mode.log || exit 1; \
-	done
+	    openroad -no_init -no_splash -threads 1 -exit flow/ci_check.tcl > $(FLOW_LOGS)/ci_check_$$mode.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(foreach mode,$(FLOW_MODES),$(FLOW_LOGS)/ci_check_$(mode).log) | grep -E "^(FAIL|note|[a-z_]+\.sdc:)"; \
+	exit $$status
 	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(abspath $(FLOW_BUILD))/4_1_global_place.odb
 
 # Floorplan and scan targets

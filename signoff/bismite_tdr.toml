@@ -16,7 +16,7 @@ gds = "build/flow/6_final.gds"
 # power groups, so that each macro counts only the specification's 2.5 mW.
 [[macro]]
 name = "fakeregfile_128x64"
-lib = { slow = "build/flow/views/fakeregfile_128x64.lib", typical = "build/flow/views/fakeregfile_128x64.lib", fast = "build/flow/views/fakeregfile_128x64.lib" }
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [sim]
