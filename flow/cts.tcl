@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 # Clock trees
 # Clock wires are estimated on M5, since the platform's default is a thin layer's resistance.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Macro clock pins on the register tree
@@ -55,6 +55,84 @@ foreach item $macro_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 puts $report [clock_table "Clock trees as built"]
+flush $report
+
+# Gated branches balanced to the free registers
+# The tree builder balances the branches behind clock gates only coarsely, and a large write queue
+# entry's registers came out 100 ps before the ungated ones. Each gate whose registers arrive early
+# gets buffers ahead of its clock pin, which also gives its enable path that much more time.
+set delay_cell BUFx4_ASAP7_75t_L
+set gated_registers {}
+proc collect_sinks {net gate} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                collect_sinks $output $gate
+            }
+        } elseif {[string match SDF* $master]} {
+            dict set ::gated_registers [$inst getName] $gate
+        }
+    }
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        collect_sinks [[$inst findITerm GCLK] getNet] [$inst getName]
+    }
+}
+
+proc gate_gaps {} {
+    set sums {}
+    set counts {}
+    dict for {pin time} [dict get [clock_arrivals] clk slow] {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        set group [expr {[dict exists $::gated_registers $name] ? [dict get $::gated_registers $name] : ""}]
+        dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $time}]
+        dict incr counts $group
+    }
+    set target [expr {[dict get $sums ""] / [dict get $counts ""]}]
+    set gaps {}
+    dict for {group sum} $sums {
+        if {$group eq ""} continue
+        dict set gaps $group [sta::time_sta_ui [expr {$target - $sum / [dict get $counts $group]}]]
+    }
+    return $gaps
+}
+
+set step 20.0
+set gate_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set gaps [gate_gaps]
+    set early 0
+    dict for {gate gap} $gaps {
+        set count [expr {int(round($gap / $step))}]
+        if {$count < 1} continue
+        incr early
+        set inst [$block findInst $gate]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$inst getName]/CLK"] \
+                -location $location -buffer_name gate_delay_$gate_buffers
+            incr gate_buffers
+        }
+    }
+    puts $report [format "gated branches, round %d: %d of %d gates early, largest gap %.1f ps" $round $early [dict size $gaps] \
+        [tcl::mathfunc::max {*}[dict values $gaps]]]
+    flush $report
+    if {!$early} break
+    estimate_parasitics -placement
+}
+puts $report "gated branches: $gate_buffers delay buffers ($delay_cell)"
+detailed_placement
+estimate_parasitics -placement
+puts $report [clock_table "Clock trees with gated branches balanced"]
+flush $report
 
 # axi_clk balanced to clk
 # Every register access crosses between the two clocks, so the axi_clk tree, with its few
@@ -96,11 +174,14 @@ flush $report
 detailed_placement
 estimate_parasitics -placement
 puts $report [clock_table "Clock trees balanced"]
+flush $report
+write_db $flow_build/5_1_cts_tree.odb
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+    exit
+}
 
 # Port budgets against the built trees
-set ::clock_tree_built 1
-source $flow_sdc
-set_propagated_clock [all_clocks]
+source $project_root/flow/backend.sdc
 estimate_parasitics -placement
 puts $report [slack_table "Before repair"]
 flush $report

@@ -2,9 +2,7 @@
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
 load_stage 5_cts
-set ::clock_tree_built 1
-source $flow_sdc
-set_propagated_clock [all_clocks]
+source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_route.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
