@@ -16,6 +16,8 @@ help:
 -include model/murphi/murphi.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/backend.mk
+-include tests/x_reset/x_reset.mk
 
 # Run-time view of the macro for the sign-off command, without its power groups
 SIGNOFF_VIEWS = build/views/fakeregfile_128x64.lib

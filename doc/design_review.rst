@@ -60,22 +60,24 @@ finding that is covered only by a run that has not been made yet says so.
      - The read in flight is replayed, and a slot and its descriptor entry
        are freed only once their data is held in the read register.
      - ``test=stalls`` (all 128 slots in use, stalls of 1 to 8 cycles at
-       every phase) and the pipeline model
+       every phase) and the pipeline model's ``fault_replay`` and
+       ``fault_free_early`` runs
    * - R6
      - One block that never comes stops the in-order release, and after 127
        more descriptors ``desc_ready`` stays low.
      - serious
      - A head-slot timeout, set in ``TIMEOUT`` and off at 0, releases the
        head slot with zero texels and counts it.
-     - ``test=errors``
+     - ``test=errors,late_block``
    * - R7
      - A core reset alone renumbered slots while returns from before the
        reset were still arriving.
      - serious
      - ``rst_n`` resets the whole texture pipe, and the units around the
        block are reset with it.
-     - ``test=core_reset``, which resets the bench's own units with
-       ``rst_n`` and accesses every port in the first cycle after the reset
+     - ``test=core_reset,scan_reset``, which resets the bench's own units
+       with ``rst_n`` and accesses every port in the first cycle after the
+       reset
    * - R8
      - A ready output loaded before the reset accepted a transfer on the
        edge that reset the logic behind it.
@@ -83,8 +85,9 @@ finding that is covered only by a run that has not been made yet says so.
      - Each domain's synchronized reset forces its ready outputs low from
        the edge before its logic resets. No logic reads the synchronizer's
        first stage.
-     - ``test=core_reset`` and ``test=axi_reset`` with an assertion that no
-       handshake completes while the domain is in reset
+     - ``test=core_reset,scan_reset`` and ``test=axi_reset``, with an
+       assertion that no handshake, ``tex_valid`` included, completes while
+       the domain is in reset
    * - R9
      - A repeat of a block still waiting in a queue saw its arrival bit
        clear and overwrote the first copy. Two halves of one beat with the
@@ -92,8 +95,8 @@ finding that is covered only by a run that has not been made yet says so.
      - minor
      - A received bit is set at the tag check, and the two halves of a beat
        are compared.
-     - ``test=errors`` (repeats in the same beat, the next beat and while
-       queued)
+     - ``test=errors,late_block`` (repeats in the same beat, the next beat
+       and while queued)
    * - R10
      - Every ``LANES`` value from 9 to 15 gives the same two-cycle interval
        as 8, so a rule of nearest to 48,000 cells kept lanes that add
@@ -150,7 +153,8 @@ finding that is covered only by a run that has not been made yet says so.
        ingress register or between the tag check and its arrival bit, and
        from the release on the slot is closed to returns, so a late block is
        dropped at the tag check and counted in ``ERR_SLOT``.
-     - ``test=late_block`` and the pipeline model's timeout case
+     - ``test=errors,late_block`` and the pipeline model's ``fault_close``
+       and ``fault_wait_ingress`` runs
    * - S3
      - One beat carrying the head slot's missing block in both halves
        passed the repeat check twice, so the second copy was written at the
@@ -159,7 +163,8 @@ finding that is covered only by a run that has not been made yet says so.
      - The tag check compares the halves. When both are valid and carry the
        same slot and block, half 0 is kept and half 1 is dropped and counted
        in ``ERR_REPEAT``.
-     - ``test=errors`` (the head slot lacking only that block, with
+     - ``test=errors,late_block`` (the head slot lacking only that block,
+       with
        different data in the halves)
    * - M1
      - With a write queue of one entry, two beats already committed by the
@@ -177,4 +182,5 @@ finding that is covered only by a run that has not been made yet says so.
      - None in the block. The cache must not send a return for a slot before
        its descriptor has been accepted, which the interface requires; the
        specification states the outcome.
-     - The slot model's ``fault_reuse_edge`` run
+     - The slot model's ``fault_reuse_edge`` run, and ``test=errors`` (a
+       block on its descriptor's edge and one edge earlier)

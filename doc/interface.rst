@@ -352,8 +352,8 @@ Registers
      - ``STATUS``
      - RO
      - core
-     - bits 7:0 the slots in use (0 to 128), bits 14:8 the head, which is
-       the next slot to be released
+     - bits 7:0 the slots in use (0 to 128), bits 14:8 the oldest slot in
+       use
    * - 0x010
      - ``ERR_SLOT``
      - RW

@@ -231,15 +231,22 @@ The models settled these points, which the RTL follows:
   is 8.
 * The head is the next slot to be released. A released slot waiting for its
   read counts as the youngest in the queues' age order.
-* The write register takes the oldest of the queued blocks and the blocks
-  passing the tag check on that edge. The latency table needs this bypass.
+* The write register takes the oldest of the queued blocks and the blocks of
+  the beat in the ingress register, so the head slot's last block goes
+  straight to the macro. The latency table needs this bypass. The model
+  writes only blocks that passed the tag check. The RTL chooses each bank's
+  write before the check, for timing, so a block that then fails it costs
+  that bank one write cycle.
 * Received bits are cleared when a descriptor is accepted, and a block
   accepted on the same edge as its slot's descriptor is checked against that
   descriptor. A stray block that the cache sent while the slot was free but
   that is accepted on that edge is therefore stored, not counted.
-* A block of the head slot is never waiting in a write queue at the start of
-  a cycle, because the queues serve the oldest slot first. The timeout's wait
-  on queued blocks therefore never holds a release, and is kept as a guard.
+* In the model a block of the head slot is never waiting in a write queue at
+  the start of a cycle, because the queues serve the oldest slot first. In
+  the RTL a repeat of the head slot's block can take a bank's write cycle, so
+  the next slot's block can still be queued when that slot becomes the head.
+  The timeout's wait on queued blocks is therefore needed, and the bench
+  reaches it (``test=errors``).
 
 Each counterexample that a disabled rule produced (a late block after a
 timeout, a timeout on the edge that passes the head's block, a stall without
