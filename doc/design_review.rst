@@ -164,8 +164,7 @@ finding that is covered only by a run that has not been made yet says so.
        same slot and block, half 0 is kept and half 1 is dropped and counted
        in ``ERR_REPEAT``.
      - ``test=errors,late_block`` (the head slot lacking only that block,
-       with
-       different data in the halves)
+       with different data in the halves)
    * - M1
      - With a write queue of one entry, two beats already committed by the
        registered ``ret_ready`` put three blocks on one bank and the queue
