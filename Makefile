@@ -25,9 +25,9 @@ build/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakere
 	@mkdir -p $(@D)
 	python3 flow/strip_liberty_power.py $< $@
 
-# Sign-off command, checks that need only the sources
+# Sign-off command, checks that need only the sources (coverage joins at RTL freeze)
 signoff-function: $(SIGNOFF_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # CI's flow through global placement, in a folder of its own, placed without the timing and
 # routability passes; then the early sign-off of that database
