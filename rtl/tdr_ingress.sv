@@ -164,6 +164,9 @@ module tdr_ingress
     logic [DEPTH-1:0]           free_second;
     logic [DEPTH-1:0]           target_first;
     logic [DEPTH-1:0]           target_second;
+    logic [DEPTH-1:0]           fill_half0;
+    logic [DEPTH-1:0]           fill_half1;
+    logic [DEPTH-1:0]           fill;
     logic [DEPTH-1:0]           load_half0;
     logic [DEPTH-1:0]           load_half1;
     logic [DEPTH-1:0]           load;
@@ -174,7 +177,7 @@ module tdr_ingress
     logic [BLOCK_BITS-1:0]      best_data;
     logic                       win_entry;
     logic [1:0]                 win_half;
-    logic [1:0]                 queue_half;
+    logic [1:0]                 candidate_half;
     logic [COUNT_BITS-1:0]      queued;
     logic [COUNT_BITS-1:0]      queued_next;
     logic [COUNT_BITS-1:0]      committed;
@@ -200,8 +203,15 @@ module tdr_ingress
     // incoming blocks exceed the depth by one only within the cycle, so this always holds.
     assign target_first = (free_first != '0) ? free_first : best;
     assign target_second = (free_second != '0) ? free_second : best;
-    assign load_half0 = queue_half[0] ? target_first : '0;
-    assign load_half1 = queue_half[1] ? (queue_half[0] ? target_second : target_first) : '0;
+
+    // An incoming block that doesn't win the bank fills an entry before its tag check is known,
+    // and only the entry's valid bit waits for the check. That keeps the check off the clock
+    // gates' enables, whose clock arrives about 200 ps ahead of the registers behind them.
+    assign fill_half0 = candidate_half[0] ? target_first : '0;
+    assign fill_half1 = candidate_half[1] ? (candidate_half[0] ? target_second : target_first) : '0;
+    assign fill = fill_half0 | fill_half1;
+    assign load_half0 = good[0] ? fill_half0 : '0;
+    assign load_half1 = good[1] ? fill_half1 : '0;
     assign load = load_half0 | load_half1;
 
     // entries
@@ -212,15 +222,15 @@ module tdr_ingress
 
       tdr_clock_gate u_gate (
         .clk       (clk),
-        .enable    (load[j]),
+        .enable    (fill[j]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
 
-      // The gate opens only with one of the two loads, so an AND-OR of the halves will do.
+      // The gate opens only with one of the two fills, so an AND-OR of the halves will do.
       always_ff @(posedge entry_clk) begin
-        slot <= ({SLOT_BITS{load_half0[j]}} & half_slot[0]) | ({SLOT_BITS{load_half1[j]}} & half_slot[1]);
-        data <= ({BLOCK_BITS{load_half0[j]}} & half_data[0]) | ({BLOCK_BITS{load_half1[j]}} & half_data[1]);
+        slot <= ({SLOT_BITS{fill_half0[j]}} & half_slot[0]) | ({SLOT_BITS{fill_half1[j]}} & half_slot[1]);
+        data <= ({BLOCK_BITS{fill_half0[j]}} & half_data[0]) | ({BLOCK_BITS{fill_half1[j]}} & half_data[1]);
       end
 
       assign entry_slot[j] = slot;
@@ -235,12 +245,12 @@ module tdr_ingress
     always_ff @(posedge clk) begin
       for (int i = 0; i < DEPTH; i++) begin
         for (int j = i + 1; j < DEPTH; j++) begin
-          if (load[i] && load[j]) begin
-            entry_older[i][j] <= load_half0[i] ? half0_first : !half0_first;
-          end else if (load[j]) begin
-            entry_older[i][j] <= entry_first[i][load_half1[j]];
-          end else if (load[i]) begin
-            entry_older[i][j] <= !entry_first[j][load_half1[i]];
+          if (fill[i] && fill[j]) begin
+            entry_older[i][j] <= fill_half0[i] ? half0_first : !half0_first;
+          end else if (fill[j]) begin
+            entry_older[i][j] <= entry_first[i][fill_half1[j]];
+          end else if (fill[i]) begin
+            entry_older[i][j] <= !entry_first[j][fill_half1[i]];
           end
         end
       end
@@ -293,7 +303,7 @@ module tdr_ingress
     assign win_entry = best_valid & (~incoming[0] | best_first[0]) & (~incoming[1] | best_first[1]);
     assign win_half[0] = incoming[0] & ~(best_valid & best_first[0]) & (~incoming[1] | half0_first);
     assign win_half[1] = incoming[1] & ~(best_valid & best_first[1]) & (~incoming[0] | ~half0_first);
-    assign queue_half = incoming & good & ~win_half;
+    assign candidate_half = incoming & ~win_half;
 
     assign write_enable[k] = win_entry | (win_half[0] & good[0]) | (win_half[1] & good[1]);
     assign write_address[SLOT_BITS*k +: SLOT_BITS] = ({SLOT_BITS{win_entry}} & best_slot)
@@ -330,7 +340,7 @@ module tdr_ingress
     // queue overflow
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert ((load & valid & ~({DEPTH{win_entry}} & best)) == '0);
+        assert ((fill & valid & ~({DEPTH{win_entry}} & best)) == '0);
         assert (queued_next <= COUNT_BITS'(DEPTH));
         assert ((win_entry + win_half[0] + win_half[1]) <= 1);
       end
