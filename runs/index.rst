@@ -34,3 +34,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 22,083.6 (core, 53.1% used)
+   * - :doc:`cts_first`
+     - 2770469
+     - clock tree, before repair
+     - -0.258
+     - -146.9
+     - -0.096 (fast)
+     - n/a
+     - n/a
+     - n/a
