@@ -18,6 +18,7 @@ help:
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/x_reset/x_reset.mk
+-include tests/own_checks.mk
 
 # Run-time view of the macro for the sign-off command, without its power groups
 SIGNOFF_VIEWS = build/views/fakeregfile_128x64.lib
@@ -40,7 +41,7 @@ signoff-early: $(SIGNOFF_VIEWS)
 # The function checks and the flow run side by side, then the early sign-off of the placed database.
 ci:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory floorplan-check-cases
+	$(MAKE) --no-print-directory vt-share-case ir-scaled-case floorplan-check-cases
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-function signoff-early
 
 .PHONY: help signoff-function signoff-early ci
