@@ -136,3 +136,15 @@ floorplan-check-cases:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views of the final database
+# Each corner's Liberty model comes from a session of its own.
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	$(call FLOW_STAGE,handoff,handoff)
+	@set -o pipefail; for corner in slow fast; do \
+	    HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff_$$corner.log || exit 1; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff/bismite_tdr.gds
+	cp $(FLOW_BUILD)/bumps.txt $(FLOW_BUILD)/handoff/bismite_tdr.bumps.txt
