@@ -31,14 +31,22 @@ set margin 1.08
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
-set height [expr {floor(sqrt(($cell_area + $macro_area) / $target_utilization / 1.008) / 0.27) * 0.27}]
+if {[info exists frozen_height]} {
+    set height $frozen_height
+} else {
+    set height [expr {floor(sqrt(($cell_area + $macro_area) / $target_utilization / 1.008) / 0.27) * 0.27}]
+}
 while 1 {
     set width [snap [expr {1.2 * $height}] 0.054]
     set notch_x [snap [expr {0.6 * $width}] 0.054]
     set notch_y [snap [expr {0.6 * $height}] 0.27]
     set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
-    if {($cell_area + $macro_area) / $core_area <= $target_utilization} break
+    if {[info exists frozen_height] || ($cell_area + $macro_area) / $core_area <= $target_utilization} break
     set height [expr {$height + 0.27}]
+}
+if {abs(($cell_area + $macro_area) / $core_area - $target_utilization) > 0.01} {
+    error [format "floorplan: the frozen outline is %.2f%% full, more than a point from the target" \
+        [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 }
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$notch_y - $margin}] \

@@ -6,3 +6,9 @@ set target_utilization 0.53
 set macro_halo 1.08
 set pin_channel 14.04
 set top_signal_layer M7
+
+# Outline frozen at RTL freeze
+# The box height that the floorplan sized for the scan netlist of commit 219173b at 53%. The width,
+# the notch and the core follow from it, and the floorplan stops if the netlist no longer fills the
+# core to within a point of the target.
+set frozen_height 149.850
