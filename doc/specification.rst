@@ -280,18 +280,22 @@ netlist's cells and the macros fill 53% of it.
    * - figure
      - value
    * - W x H
-     - 180.468 x 150.390 um
+     - 179.820 x 149.850 um (26,946.0 um2)
    * - notch corner
-     - (108.270, 90.180) um
+     - (107.892, 89.910) um
    * - die, the L
-     - 22,793.5 um2
+     - 22,634.7 um2
    * - core
-     - 22,083.6 um2
+     - 21,927.2 um2
    * - cells and macros at the floorplan
-     - 9,144.9 + 2,528.1 um2, 52.86%
+     - 9,080.3 + 2,528.1 um2, 52.94%
 
-These figures come from the placement run (:doc:`../runs/placement`). The
-outline is fixed at RTL freeze.
+The outline is frozen at these figures (``frozen_height`` in
+``flow/targets.tcl``), which the floorplan computed for the scan netlist of
+commit 219173b. The floorplan now stops if a netlist fills the frozen core
+more than a point away from 53%. The placement record's outline
+(:doc:`../runs/placement`) came from the netlist before the last RTL change
+and is 0.6 um larger each way.
 
 Data flow sets the regions. Returns enter on the notch's west-facing edge, so
 the ingress registers and write queues sit at the inner corner. The nine
@@ -334,3 +338,11 @@ the project's own report gives the figure at 1.25 times. Each macro counts
 2.5 mW. The kit's view of the macro carries internal power of its own, so the
 power run reads a run-time copy of the view without power groups, and 2.5 mW
 is added per instance.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 219173b. Its last change moved the write queues'
+tag check off the clock gate enables, which the first clock tree asked for
+(:doc:`../runs/cts_first`). A later RTL change needs a reason from a report,
+a review finding or a failing test, and is recorded with it.
