@@ -43,3 +43,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - n/a
+   * - :doc:`cts_second`
+     - 219173b
+     - clock tree, before repair
+     - -0.166
+     - -4.9
+     - -0.117 (fast)
+     - n/a
+     - n/a
+     - 21,927.2 (core)
