@@ -148,3 +148,4 @@ handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff/bismite_tdr.gds
 	cp $(FLOW_BUILD)/bumps.txt $(FLOW_BUILD)/handoff/bismite_tdr.bumps.txt
+	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/handoff/bismite_tdr.scan_chains.txt

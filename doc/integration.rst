@@ -1,0 +1,99 @@
+Integration notes
+=================
+
+Bismite-TDR is delivered as one hard block, ``bismite_tdr``, for each of the
+ten shader cores. These notes list what the chip team must provide around it
+and what it gets from the block. The ports and registers are specified in
+:doc:`interface`.
+
+Hand-off views
+--------------
+
+``make handoff`` writes them under ``build/flow/handoff`` from the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``bismite_tdr.gds``
+   * - abstract
+     - ``bismite_tdr.lef``
+   * - timing models, one per corner
+     - ``bismite_tdr_slow.lib``, ``bismite_tdr_fast.lib``
+   * - netlist with scan
+     - ``bismite_tdr.v``
+   * - parasitics
+     - ``bismite_tdr.spef``
+   * - constraints, functional mode
+     - ``bismite_tdr.sdc``
+   * - bumps that feed the block
+     - ``bismite_tdr.bumps.txt``
+   * - scan chains, in shift order
+     - ``bismite_tdr.scan_chains.txt``
+
+Each Liberty model is written in an OpenROAD session with only its own corner
+loaded, because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top.
+
+Placement and neighbours
+------------------------
+
+The block is an L. The north-east notch, 40% of each side, is left for the
+texture cache's tag arrays, and the bumps over it feed the neighbour. Returns
+from the L1 cache enter on the notch's west-facing edge, descriptors on the
+north edge of the west arm, texels leave on the south edge toward the filter,
+and AXI4-Lite, clocks, resets and scan use the west edge. Signals route on M1
+to M7 inside the block, and M8 and M9 carry only the supply.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` must be ``clk`` divided by two, with its rising edges on every
+other rising edge of ``clk`` at the block's pins, because the two are timed
+together with no synchronizer between them. The block balances its own
+``axi_clk`` tree to the ``clk`` tree's insertion delay, so the two clocks must
+arrive at the pins with the same phase.
+
+``rst_n`` is the reset of the whole texture pipe of the shader core. The
+texture address unit, the cache's return path and the filter input must be
+reset with it, because slot numbering restarts on both sides at once. A reset
+of the core domain alone while old returns are in flight would credit them to
+new slots.
+
+Interface agreements
+--------------------
+
+The byte order of a block on ``ret_data`` (memory byte k of a block on
+``ret_data[128h + 8k +: 8]``, each 64-bit ETC2 or EAC word big-endian) must
+be agreed with the owner of the L1 cache before tape-out. The texture address
+unit must not send a return for a slot before that slot's descriptor has been
+accepted, and may send one in the very next cycle.
+
+Port budgets are 375 ps each way on returns, 470 ps on descriptors, 420 ps on
+texels and 1.0 ns on AXI4-Lite, counted from the mean clock arrival at the
+block's registers. The neighbours must meet these figures at their side of
+each port.
+
+Power
+-----
+
+Supply enters only at the package bumps over the block. The static IR limit
+of 3% per rail at 1.25 times peak power is the block's own. In a hierarchy
+the drops of the levels add, so the chip's budget must leave the block that
+share. Each of the nine macros is counted at 2.5 mW, an estimate that the
+memory's owner must confirm.
+
+Test
+----
+
+The block has 16 scan chains, each within one clock domain, on
+``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` and
+``scan_mode``. SDFH scan flops have only an inverting output, so a chain of
+odd length inverts its pattern, as the chain list in the hand-off says for
+each chain.
+``scan_mode`` bypasses both reset synchronizers, so the tester drives the
+resets directly. In functional use ``scan_mode`` and ``scan_en`` must be held
+low.
