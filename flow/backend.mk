@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SCAN_FLUSH_BUILD = $(FLOW_BUILD)/scan_flush
 
-.PHONY: stitch cts route finish gds layout-image scan-flush scan-flush-broken signoff
+.PHONY: stitch cts route finish gds layout-image final-timing scan-flush scan-flush-broken signoff
 stitch: $(FLOW_BUILD)/4_2_stitch.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_2_route.odb
@@ -108,3 +108,10 @@ scan-flush-broken: $(SCAN_FLUSH_BUILD)/broken.vvp
 # Every stage from synthesis, the project's own checks, then the sign-off command.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v scan-flush floorplan-check
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# Routed timing in each sign-off mode
+final-timing: $(FLOW_BUILD)/6_final.odb
+	@set -o pipefail; for mode in $(FLOW_MODES); do \
+	    REPORT_MODE=$$mode FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/final_timing.tcl 2>&1 | tee $(FLOW_LOGS)/6_final_$$mode.log | grep -A3 "^6_final" || exit 1; \
+	done

@@ -175,6 +175,10 @@ detailed_placement
 estimate_parasitics -placement
 puts $report [clock_table "Clock trees balanced"]
 flush $report
+
+# Scan chains along the leaves
+source $project_root/flow/scan_reorder.tcl
+
 write_db $flow_build/5_1_cts_tree.odb
 if {[info exists ::env(CTS_TREE_ONLY)]} {
     exit
@@ -187,8 +191,20 @@ puts $report [slack_table "Before repair"]
 flush $report
 
 # Timing repair at both corners
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# With the SDC's derates, clock reconvergence pessimism removal makes each timing update take 50 s
+# instead of 0.5 s at this size, so setup repair runs without it and errs on the safe side by the
+# derates on the part of the tree that launch and capture share. Hold repair needs it: without it,
+# every scan link between two flops of one leaf would get a buffer.
+# REPAIR_TNS_PERCENT (all endpoints by default, none at 0) and REPAIR_HOLD=0 shorten a trial run.
+set tns_percent [expr {[info exists ::env(REPAIR_TNS_PERCENT)] ? $::env(REPAIR_TNS_PERCENT) : 100}]
+if {$tns_percent > 0} {
+    sta::set_crpr_enabled 0
+    repair_timing -setup -repair_tns $tns_percent -verbose
+    sta::set_crpr_enabled 1
+}
+if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+    repair_timing -hold -hold_margin 5 -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

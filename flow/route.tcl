@@ -26,8 +26,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/6_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Setup repair runs without clock reconvergence pessimism removal, for speed, as in the clock tree stage.
+set tns_percent [expr {[info exists ::env(REPAIR_TNS_PERCENT)] ? $::env(REPAIR_TNS_PERCENT) : 100}]
+if {$tns_percent > 0} {
+    sta::set_crpr_enabled 0
+    repair_timing -setup -repair_tns $tns_percent -verbose
+    sta::set_crpr_enabled 1
+}
+if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+    repair_timing -hold -hold_margin 5 -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/6_congestion_timing.rpt
@@ -42,8 +50,9 @@ save_stage 6_1_global_route
 
 # Convergence gate
 # Detailed routing takes most of the run, so a design that is far from timing closure stops here.
-set setup_limit -30.0
-set hold_limit -10.0
+# ROUTE_SETUP_LIMIT and ROUTE_HOLD_LIMIT (ps) widen the gate for a trial run.
+set setup_limit [expr {[info exists ::env(ROUTE_SETUP_LIMIT)] ? $::env(ROUTE_SETUP_LIMIT) : -30.0}]
+set hold_limit [expr {[info exists ::env(ROUTE_HOLD_LIMIT)] ? $::env(ROUTE_HOLD_LIMIT) : -10.0}]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup < $setup_limit || $hold < $hold_limit} {
