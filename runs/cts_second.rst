@@ -58,4 +58,22 @@ valid bits through the choice of the oldest entry and the fill select::
 stage's repair, with unrepaired drives such as a BUFx2 with 25 loads). The
 gate's clock leads the registers by about 170 ps. The hold misses at both
 corners are the macro write pins and scan shift paths, which the stage's hold
-repair takes next. The run goes on to routing.
+repair takes next.
+
+After repair
+------------
+
+Setup repair took the slow corner from -166.1 ps to -0.5 ps with 73 buffers,
+342 resized cells (223 of them Vt swaps) and 10 clones, and hold repair then
+cleared both corners::
+
+    After repair
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow             -0.5         -0.5          7.5          0.0
+    fast            209.1          0.0          3.4          0.0
+    5_cts: 70306 cells, 17469 buffers (1800 clock, 10800 hold), cell area 10762 um2, 56.9% of the rows
+
+These figures use placement parasitics. Hold took 10,800 buffers, against the
+plan's estimate of about 6,000 (three to five at each of 720 macro inputs and
+2,700 on scan shift paths), and the rows are now 56.9% full. The tree was left
+as it was built. The run went on to routing.

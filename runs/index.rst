@@ -52,3 +52,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 21,927.2 (core)
+   * - :doc:`cts_second` (after repair)
+     - 219173b
+     - clock tree, repaired
+     - -0.0005
+     - -0.0005
+     - +0.003 (fast)
+     - n/a
+     - n/a
+     - 10,762 (cells, 56.9% of rows)
