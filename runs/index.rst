@@ -61,3 +61,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 10,762 (cells, 56.9% of rows)
+   * - :doc:`route_first`
+     - 219173b
+     - global route, stopped at the convergence gate
+     - -0.031
+     - -1.05
+     - -0.013 (fast)
+     - 0
+     - n/a
+     - 10,896 (cells, 57.6% of rows)

@@ -1,0 +1,50 @@
+Global route on the frozen RTL
+==============================
+
+The same clean-clone run as :doc:`cts_second` (commit 219173b), continued
+into ``flow/route.tcl``. Global routing on M2 to M7 for signals and M4 to M7
+for clocks ended without overflow, and the stage repaired timing on global
+route parasitics. Its convergence gate then stopped the run before detailed
+routing, as it is meant to, because both corners were just past its limits
+of -30 ps setup and -10 ps hold::
+
+    Global route
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow            -64.0      -9382.3        -10.1        -75.8
+    fast            203.7          0.0        -26.7      -6476.7
+    Global route after repair
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow            -31.4      -1054.5          7.5          0.0
+    fast            203.5          0.0        -12.5        -13.9
+    Error: route.tcl, 53 route: setup -31.4 ps or hold -12.5 ps beyond the limits of -30.0 and -10.0 ps at global route
+
+With routed-wire estimates the clock trees grew and spread::
+
+    corner   clock    registers   mean ps    min ps    max ps  skew ps
+    slow     axi_clk       100     401.4     400.3     402.3      2.0
+    slow     clk         10716     420.0     396.3     474.1     77.9
+    fast     axi_clk       100     236.0     234.9     236.9      2.0
+    fast     clk         10716     269.6     247.9     314.2     66.3
+    6_1_global_route: 72090 cells, 19250 buffers (1800 clock, 12520 hold), cell area 10896 um2, 57.6% of the rows
+
+Diagnosis
+---------
+
+The setup misses are the same two families as after the tree: the write
+queues' clock gate enables (the gate's clock leads its registers by about
+170 ps) and the tracker's received bits behind the tag check. The hold misses
+at the fast corner are scan shift links (``SI`` pins of queue entries), where
+the stitching order and the wire estimate disagree. The ``clk`` skew grew
+from 61.0 to 77.9 ps at the slow corner once the tree was measured on
+global-route wires, which eats most of the remaining setup margin.
+
+Next
+----
+
+The back-end stages have since reordered the scan chains along the clock
+leaves, which cut the failing scan links after the tree from 3,354 to 748,
+and made the setup repair faster (commit f39ab51). Those changes, and a
+register stage or an earlier enable for the queue gates if repair can't
+close them, are the next steps. Detailed routing of this database was
+started past the gate to see the router's violations; its outcome is not
+part of this record.
