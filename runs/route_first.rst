@@ -30,13 +30,16 @@ With routed-wire estimates the clock trees grew and spread::
 Diagnosis
 ---------
 
-The setup misses are the same two families as after the tree: the write
-queues' clock gate enables (the gate's clock leads its registers by about
-170 ps) and the tracker's received bits behind the tag check. The hold misses
-at the fast corner are scan shift links (``SI`` pins of queue entries), where
-the stitching order and the wire estimate disagree. The ``clk`` skew grew
-from 61.0 to 77.9 ps at the slow corner once the tree was measured on
-global-route wires, which eats most of the remaining setup margin.
+The repair log names the worst endpoint of each pass. Setup repair started at
+a write queue's clock gate enable (-64.0 ps at
+``u_ingress.g_bank[1].g_entry[6].u_gate.u_icg/ENA``), the family that the RTL
+freeze's last change shortened, and its last line named a tracker received
+bit (``u_tracker.received[3][101]``). Hold repair started at a scan link
+(-26.7 ps at ``u_ingress.g_bank[3].g_entry[0].data[44]$_DFF_P_/SI``). The
+endpoints left at -31.4 ps and -12.5 ps after the repair were not listed
+before the run stopped. The ``clk`` skew grew from 61.0 to 77.9 ps at the
+slow corner once the tree was measured on global-route wires, which takes
+much of the setup margin.
 
 Next
 ----
