@@ -23,11 +23,12 @@ $(FLOW_KEYS)/stitch: $(FLOW_BUILD)/4_place.odb flow/stitch.tcl flow/scan_stitch.
 $(FLOW_BUILD)/4_2_stitch.odb: $(FLOW_KEYS)/stitch
 	$(call FLOW_STAGE,stitch,4_2_stitch)
 
-$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/4_2_stitch.odb
+# The stitching writes the chain list and the clock tree stage rewrites it in leaf order.
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/5_cts.odb
 
 # Clock trees
-$(FLOW_KEYS)/cts: $(FLOW_BUILD)/4_2_stitch.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/4_2_stitch.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
+$(FLOW_KEYS)/cts: $(FLOW_BUILD)/4_2_stitch.odb flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/4_2_stitch.odb flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_KEYS)/cts
 	$(call FLOW_STAGE,cts,5_cts)

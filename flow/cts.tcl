@@ -29,15 +29,24 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 set_propagated_clock [all_clocks]
 
 # Macro clock pins on the register tree
-# Each macro takes the leaf net of the nearest register of its own wrapper.
+# Each macro gets a buffer of its own beside its clock pins, fed from the node above the leaf that
+# clocks the nearest register of its wrapper. The macro is then clocked with its pin registers, and
+# the leaf keeps its slew.
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 proc distance {inst x y} {
     lassign [$inst getLocation] inst_x inst_y
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
+set macros {}
 foreach item $macro_clock_pins {
     lassign $item inst iterm source
-    set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
-    lassign [$inst getLocation] x y
+    dict lappend macros [$inst getName] $iterm
+}
+set index 0
+dict for {name iterms} $macros {
+    set inst [$block findInst $name]
+    set prefix [string range $name 0 [string last . $name]]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set nearest ""
     foreach other [$block getInsts] {
         if {![string match SDF* [[$other getMaster] getName]]} continue
@@ -47,9 +56,24 @@ foreach item $macro_clock_pins {
         }
     }
     if {$nearest eq ""} {
-        error "cts: no register of [$inst getName]'s wrapper on $source"
+        error "cts: no register in the wrapper of $name"
     }
-    $iterm connect [[$nearest findITerm CLK] getNet]
+    set feed [[$nearest findITerm CLK] getNet]
+    set leaf_driver [$feed getFirstOutput]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        set feed [[[$leaf_driver getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block clock_macro_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    incr index
 }
 
 detailed_placement
