@@ -63,10 +63,11 @@ One row per run that decided something. Timing is the slow corner in
      - 10,762 (cells, 56.9% of rows)
    * - :doc:`route_first`
      - 219173b
-     - global route, stopped at the convergence gate
+     - global route, stopped at the convergence gate; detailed route past
+       it, first iteration only
      - -0.031
      - -1.05
      - -0.013 (fast)
      - 0
-     - n/a
+     - 31,330 after the first of the router's iterations
      - 10,896 (cells, 57.6% of rows)

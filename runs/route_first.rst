@@ -51,3 +51,28 @@ register stage or an earlier enable for the queue gates if repair can't
 close them, are the next steps. Detailed routing of this database was
 started past the gate to see the router's violations; its outcome is not
 part of this record.
+
+Detailed routing past the gate
+------------------------------
+
+A script of its own loaded the globally routed database of this run and ran
+``detailed_route`` on it (8 threads), to see where the router struggles. The
+first iteration took 35 minutes and ended with 31,330 violations, most of
+them end-of-line keep-outs, spacing and shorts on M2 and M3, where the pin
+access of the dense rows sits::
+
+    [INFO DRT-0199]   Number of violations = 31330.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    377      0    361      0     74      0      1      0
+    EOL                  0   1743      0    447      0    322      0     23      0      8      0      0
+    Metal Spacing     1025    760      0   1819      0    542      0    233      0     12      0      0
+    Recheck             12   4024      0   2531      0    723      0    189      0     16      0      0
+    Short                0   2854    116    813     18    457     42    181      5     59      0      3
+    eolKeepOut           0   8742      0   1480      0   1171      0    135      0     12      0      0
+    Total wire length = 548312 um.
+    Total number of vias = 882964.
+
+Nothing above M7 carries a signal. The later iterations, which repair these,
+had not finished when the session ended, so the routed violation count, the
+GDS and the sign-off of this database are not known. The count after the
+first iteration is not a measure of routability by itself.
