@@ -73,6 +73,6 @@ access of the dense rows sits::
     Total number of vias = 882964.
 
 Nothing above M7 carries a signal. The later iterations, which repair these,
-had not finished when the session ended, so the routed violation count, the
+had not finished when this record was written, so the routed violation count, the
 GDS and the sign-off of this database are not known. The count after the
 first iteration is not a measure of routability by itself.
