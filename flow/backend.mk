@@ -65,7 +65,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
 	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_gds.log
-	@if grep -q 'ERROR\|WARNING.*[Vv]ia' $(FLOW_LOGS)/6_gds.log; then echo "gds: errors or via warnings in $(FLOW_LOGS)/6_gds.log"; exit 1; fi
+	@if grep -qi 'error\|warning.*via' $(FLOW_LOGS)/6_gds.log; then echo "gds: errors or via warnings in $(FLOW_LOGS)/6_gds.log"; exit 1; fi
 	mv $@.partial $@
 
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds tools/layout_image.py

@@ -7,10 +7,10 @@ view.load_layer_props(layers)
 view.max_hier()
 view.zoom_fit()
 
-# Cell contents below M2 only blur a picture of this size.
+# Only the routing layers M2 to M9 are shown, without pins and labels: cell contents only blur a
+# picture of this size.
 for layer in view.each_layer():
-    if layer.source_layer in (0, 1, 2, 7, 18, 19, 101) or layer.source_layer > 200:
-        layer.visible = False
+    layer.visible = layer.source_layer in (20, 30, 40, 50, 60, 70, 80, 90) and layer.source_datatype == 0
 
 view.save_image(image, 900, 760)
 print(f"layout image: {image}")
