@@ -8,12 +8,9 @@ file mkdir [file dirname $report_file]
 set report [open $report_file w]
 
 # Fill
-# Decaps take the gaps first and fillers close the rest, so every row is full from end to end.
-set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_L
-}
-filler_placement $fill_masters
+# Plain fillers close every row. The kit's decaps carry M1 shapes that can break spacing to wires
+# already routed, so none go in after routing.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
