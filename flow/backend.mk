@@ -106,9 +106,16 @@ scan-flush-broken: $(SCAN_FLUSH_BUILD)/broken.vvp
 	@echo "scan flush fails on the cut link in chain 3 as it should"
 
 # Sign-off
-# Every stage from synthesis, the project's own checks, then the sign-off command.
-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v scan-flush floorplan-check
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+# Every stage from synthesis, then the sign-off command and the project's own checks (scan flush,
+# floorplan, SLVT share, IR at 1.25 times peak, four-state reset). All of them run whatever the
+# others give, and the target fails if any of them fails.
+signoff: $(SIGNOFF_VIEWS) $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k scan-flush floorplan-check own-checks \
+	    OWN_FLOW_BUILD=$(FLOW_BUILD) OWN_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see the lines above)"; fi; \
+	exit $$status
 
 # Routed timing in each sign-off mode
 final-timing: $(FLOW_BUILD)/6_final.odb
