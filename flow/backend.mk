@@ -5,13 +5,15 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS) tools/stage_report.tcl flow/backend.sdc
 SIGNOFF_CONFIG ?= signoff/bismite_tdr.toml
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 8
+export ECO_ROUNDS ?= 2
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SCAN_FLUSH_BUILD = $(FLOW_BUILD)/scan_flush
 
-.PHONY: stitch cts route finish gds layout-image final-timing scan-flush scan-flush-broken signoff
+.PHONY: stitch cts route eco finish gds layout-image final-timing scan-flush scan-flush-broken signoff
 stitch: $(FLOW_BUILD)/4_2_stitch.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_2_route.odb
+eco: $(FLOW_BUILD)/6_3_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 layout-image: $(FLOW_BUILD)/6_final.png
@@ -40,9 +42,16 @@ $(FLOW_KEYS)/route: $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/route
 	$(call FLOW_STAGE,route,6_route)
 
+# Timing ECO on the routed database
+$(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS))
+
+$(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
+	$(call FLOW_STAGE,eco,6_3_eco)
+
 # Fill and final views
-$(FLOW_KEYS)/finish: $(FLOW_BUILD)/6_2_route.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
+$(FLOW_KEYS)/finish: $(FLOW_BUILD)/6_3_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/6_3_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_KEYS)/finish
 	$(call FLOW_STAGE,finish,6_final)

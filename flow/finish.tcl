@@ -1,7 +1,7 @@
 # Fill, final database, netlist and DEF, extraction and the final timing at both corners
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
-load_stage 6_2_route
+load_stage 6_3_eco
 source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_final.rpt
 file mkdir [file dirname $report_file]

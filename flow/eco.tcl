@@ -1,0 +1,142 @@
+# Timing ECO on the routed database
+# Each round extracts the routed wires, times both corners on them and stops when setup and hold
+# are met. Otherwise it repairs slew, capacitance, setup and hold on the extracted parasitics, lets
+# only new and changed cells move, destroys the wires of every net whose pins changed or moved,
+# and routes again incrementally. ECO_ROUNDS (2 by default) bounds the rounds.
+source [file dirname [info script]]/common.tcl
+source $project_root/tools/stage_report.tcl
+load_stage 6_2_route
+source $project_root/flow/backend.sdc
+set report_file $flow_build/reports/6_3_eco.rpt
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+define_process_corner -ext_model_index 0 X
+
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::flow_build/6_3_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_build/6_3_eco.spef
+    }
+}
+
+# {name {master x y}} of every placed standard cell
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# {net {pins}} of every signal net
+proc net_snapshot {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+proc worst {path_delay} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
+}
+
+set round 0
+while 1 {
+    extract_routed
+    puts $report [slack_table "Routed and extracted, round $round"]
+    flush $report
+    if {([worst max] >= 0.0 && [worst min] >= 0.0) || $round >= $rounds} break
+    incr round
+
+    set before [cell_snapshot]
+    set terms_before [net_snapshot]
+    global_route -start_incremental
+    repair_design
+    if {[worst max] < 0.0} {
+        sta::set_crpr_enabled 0
+        repair_timing -setup -repair_tns 100 -verbose
+        sta::set_crpr_enabled 1
+    }
+    repair_timing -hold -hold_margin 5 -verbose
+
+    # Cells that stayed as they were keep their places; new and resized ones are legalised round them.
+    set after [cell_snapshot]
+    set locked {}
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            set inst [$block findInst $name]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets whose pins changed (a cell added, removed or swapped on them) or whose cells moved lose
+    # their wires and are routed again.
+    set moved [cell_snapshot]
+    set changed_cells 0
+    set touched {}
+    dict for {name state} $moved {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        incr changed_cells
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set terms_after [net_snapshot]
+    dict for {name terms} $terms_after {
+        if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne $terms} {
+            dict set touched $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $report [format "round %d: %d cells new, changed or moved, %d nets rerouted" $round $changed_cells [dict size $touched]]
+    flush $report
+    global_route -end_incremental -congestion_report_file $flow_build/reports/6_3_eco_congestion.rpt
+    detailed_route -output_drc $flow_build/reports/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts $report "round $round: detailed route left $violations violations"
+    flush $report
+    if {$violations > 0} {
+        close $report
+        save_stage 6_3_eco_failed
+        error "eco: $violations routing violations after round $round"
+    }
+}
+
+check_antennas -report_file $flow_build/reports/6_3_eco_antennas.rpt
+puts $report [clock_table "Clock trees after the ECO"]
+puts $report [design_table 6_3_eco]
+close $report
+puts [read [open $report_file]]
+save_stage 6_3_eco
