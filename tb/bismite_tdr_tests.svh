@@ -763,7 +763,8 @@
       waiting_item = random_item(random_below(3), 4'b0000);
       waiting_item.desc = whole_block_desc(desc_format(waiting_item.desc), missing);
       waiting_item.send = desc_mask(waiting_item.desc);
-      waiting_item.delay = delays[(offset + 3) % 5];
+      // offset starts at -4 and % keeps the dividend's sign, so the index is taken from offset + 8
+      waiting_item.delay = delays[(offset + 8) % 5];
       waiting_item.wait_tag = tag;
       desc_queue.push_back(waiting_item);
       wait_requests(head + 2, 100);
