@@ -41,10 +41,13 @@ pdngen
 
 # Package bumps
 # Bumps stand on a 50 um grid from (25, 25) um at the box's south-west corner, VDD where i + j is
-# even. A bump whose centre lies inside the L feeds the block through a 16 um M9 landing pad, cut to
-# the core. The other rail's M9 straps and their M8 vias are cut back around each pad, and the pads
-# are the block's supply pins.
+# even. A bump whose centre lies inside the L feeds the block through a 16 um M9 landing pad of
+# bars, cut to the core. The other rail's M9 straps and their M8 vias are cut back around each pad,
+# and the pads are the block's supply pins.
 set pad_half 8.0
+set pad_bars 5
+set bar_height 2.4
+set bar_slot 1.0
 set pad_clearance 1.2
 set m9 [[ord::get_db_tech] findLayer M9]
 proc inside_l {x y} {
@@ -152,12 +155,41 @@ foreach bump $bumps {
     }
 
     # Landing pad and supply pin
+    # The kit's deck allows no M9 shape wider than its maximum width (M9.W.5), so the pad is five
+    # bars across the bump, 2.4 um high with 1.0 um slots, joined by the net's own M9 straps. The
+    # bars hold the bump's centre and the rows 6 um above and below it, where the power sources lie.
+    # The net's straps that cross the pad are carried through its whole height, since the grid's
+    # straps end short of the core's edge and a bar there would be left unjoined.
+    set net_straps {}
+    foreach strap_wire [[$block findNet $net] getSWires] {
+        foreach box [$strap_wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend net_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
     set bpin [odb::dbBPin_create [$block findBTerm $net]]
     foreach pad $pads {
         lassign $pad x1 y1 x2 y2
-        odb::dbSBox_create $swire $m9 [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2] STRIPE
-        odb::dbBox_create $bpin $m9 [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+        set joined 0
+        foreach strap $net_straps {
+            lassign $strap strap_x1 strap_y1 strap_x2 strap_y2
+            if {$strap_x1 >= [to_dbu $x1] && $strap_x2 <= [to_dbu $x2] && $strap_y2 > [to_dbu $y1] && $strap_y1 < [to_dbu $y2]} {
+                odb::dbSBox_create $swire $m9 $strap_x1 [to_dbu $y1] $strap_x2 [to_dbu $y2] STRIPE
+                incr joined
+            }
+        }
+        if {!$joined} {
+            error "pdn: no $net strap crosses the pad of bump ($i,$j)"
+        }
+        for {set bar 0} {$bar < $pad_bars} {incr bar} {
+            set bar_y1 [expr {max($y - $pad_half + $bar * ($bar_height + $bar_slot), $y1)}]
+            set bar_y2 [expr {min($y - $pad_half + $bar * ($bar_height + $bar_slot) + $bar_height, $y2)}]
+            if {$bar_y2 - $bar_y1 < $bar_height / 2} continue
+            odb::dbSBox_create $swire $m9 [to_dbu $x1] [to_dbu $bar_y1] [to_dbu $x2] [to_dbu $bar_y2] STRIPE
+            odb::dbBox_create $bpin $m9 [to_dbu $x1] [to_dbu $bar_y1] [to_dbu $x2] [to_dbu $bar_y2]
+        }
     }
     $bpin setPlacementStatus FIRM
     set pad_text {}
