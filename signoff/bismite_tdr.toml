@@ -54,6 +54,12 @@ what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite carries 32 data bits, four strobes and a byte address, but TIMEOUT holds 16 bits, a counter write ignores its data, and accesses are word-aligned"
 
+# Response bits that never change
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY (0) or SLVERR (2), so bit 0 of each response is tied low"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
