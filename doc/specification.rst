@@ -316,7 +316,10 @@ Power
 Supply enters only at package bumps on a 50 um grid. The first bump is
 centred 25 um in from the south-west corner of the bounding box, and bump
 (i, j) is VDD when i + j is even. A bump feeds the block when its centre lies
-inside the L, and its 16 um landing pad on M9 is cut to the core.
+inside the L, and its 16 um landing pad on M9 is cut to the core. The pad is
+five bars 2.4 um high with 1.0 um slots, joined by the rail's own M9 straps,
+which run through it: the kit's deck allows no M9 shape wider than its
+maximum width, which a solid pad breaks.
 
 .. list-table:: Bumps at the frozen outline
    :header-rows: 1
@@ -338,6 +341,14 @@ the project's own report gives the figure at 1.25 times. Each macro counts
 2.5 mW. The kit's view of the macro carries internal power of its own, so the
 power run reads a run-time copy of the view without power groups, and 2.5 mW
 is added per instance.
+
+Sign-off
+--------
+
+The block is one flat level, so the timing that the sign-off command makes
+on the final database, one mode and one corner at a time with parasitics
+extracted from the routed wires, is the block's whole timing. No partition
+view stands between it and the netlist.
 
 RTL freeze
 ----------
