@@ -134,6 +134,16 @@ while 1 {
     }
 }
 
+# Antennas
+# Diodes where the routed wires break the ratio, and the router again, for up to three rounds.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas
+    detailed_route -output_drc $flow_build/reports/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
+    puts $report "antenna round $antenna_rounds: detailed route left [detailed_route_num_drvs] violations"
+    flush $report
+}
 check_antennas -report_file $flow_build/reports/6_3_eco_antennas.rpt
 puts $report [clock_table "Clock trees after the ECO"]
 puts $report [design_table 6_3_eco]
