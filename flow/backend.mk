@@ -6,12 +6,15 @@ SIGNOFF_CONFIG ?= signoff/bismite_tdr.toml
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 8
 export ECO_ROUNDS ?= 2
+export DROUTE_END_ITER ?= 40
+export ROUTE_KEEP_VIOLATIONS ?=
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SCAN_FLUSH_BUILD = $(FLOW_BUILD)/scan_flush
 
-.PHONY: stitch cts route eco finish gds layout-image final-timing scan-flush scan-flush-broken signoff
+.PHONY: stitch cts global-route route eco finish gds layout-image final-timing scan-flush scan-flush-broken signoff
 stitch: $(FLOW_BUILD)/4_2_stitch.odb
 cts: $(FLOW_BUILD)/5_cts.odb
+global-route: $(FLOW_BUILD)/6_1_global_route.odb
 route: $(FLOW_BUILD)/6_2_route.odb
 eco: $(FLOW_BUILD)/6_3_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
@@ -36,11 +39,18 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_KEYS)/cts
 	$(call FLOW_STAGE,cts,5_cts)
 
 # Routing
-$(FLOW_KEYS)/route: $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+# Global routing with repair, then detailed routing, each a stage of its own.
+$(FLOW_KEYS)/global_route: $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(call flow_key,$(FLOW_BUILD)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
 
-$(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/route
-	$(call FLOW_STAGE,route,6_route)
+$(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_KEYS)/global_route
+	$(call FLOW_STAGE,route,6_1_global_route)
+
+$(FLOW_KEYS)/detail_route: $(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.tcl $(FLOW_SCRIPTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.tcl $(FLOW_SCRIPTS),iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
+
+$(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/detail_route
+	$(call FLOW_STAGE,detail_route,6_2_route)
 
 # Timing ECO on the routed database
 $(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE

@@ -1,4 +1,4 @@
-# Global routing with repair, then detailed routing
+# Global routing with repair, and the convergence gate before detailed routing
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
 load_stage 5_cts
@@ -70,7 +70,6 @@ puts $report [slack_table "Global route after repair"]
 puts $report [clock_table "Clock trees at global route"]
 puts $report [design_table 6_1_global_route]
 flush $report
-save_stage 6_1_global_route
 
 # Convergence gate
 # Detailed routing takes most of the run, so a design that is far from timing closure stops here.
@@ -82,19 +81,10 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup < $setup_limit || $hold < $hold_limit} {
     close $report
+    save_stage 6_1_global_route_stopped
     error [format "route: setup %.1f ps or hold %.1f ps beyond the limits of %.1f and %.1f ps at global route" \
         $setup $hold $setup_limit $hold_limit]
 }
-
-# Detailed routing
-detailed_route -output_drc $flow_build/reports/6_route_drc.rpt -droute_end_iter 40 -verbose 1
-set violations [detailed_route_num_drvs]
-check_antennas -report_file $flow_build/reports/6_antennas.rpt
-puts $report "detailed route: $violations violations"
 close $report
 puts [read [open $report_file]]
-if {$violations > 0} {
-    save_stage 6_2_route_failed
-    error "route: $violations violations remain after detailed routing"
-}
-save_stage 6_2_route
+save_stage 6_1_global_route
