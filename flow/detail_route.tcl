@@ -1,8 +1,8 @@
 # Detailed routing of the globally routed database, with its guides
-# DROUTE_END_ITER (40 by default) is the router's last iteration, counted from 0, so 0 runs
-# only the first. ROUTE_KEEP_VIOLATIONS=1 saves the
-# database with the violations that remain, so that a trial run reaches fill, GDS and the sign-off
-# command, which then counts them; without it the stage fails on any violation.
+# DROUTE_END_ITER (40 by default) is the router's last iteration, counted from 0, so 0 runs only
+# the first. ROUTE_KEEP_VIOLATIONS=1 saves the database with the violations that remain, so that a
+# trial run reaches fill, GDS and the sign-off command, which then counts them; without it the
+# stage fails on any violation.
 source [file dirname [info script]]/common.tcl
 load_stage 6_1_global_route
 set report_file $flow_build/reports/6_2_route.rpt
