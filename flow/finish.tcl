@@ -9,8 +9,9 @@ set report [open $report_file w]
 
 # Fill
 # Plain fillers close every row. The kit's decaps carry M1 shapes that can break spacing to wires
-# already routed, so none go in after routing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# already routed, so none go in after routing. The placer matches a filler's threshold voltage to
+# its neighbours', so each flavour's fillers are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
