@@ -71,3 +71,23 @@ One row per run that decided something. Timing is the slow corner in
      - 0
      - 31,330 after the first of the router's iterations
      - 10,896 (cells, 57.6% of rows)
+   * - :doc:`route_second`
+     - 0484eef
+     - global route after repair; detailed route, first iteration, stopped
+       in the second
+     - -0.022
+     - -0.038
+     - +0.001 (fast)
+     - 0
+     - 31,141 after the router's first iteration
+     - 10,426 (cells, 55.1% of rows)
+   * - :doc:`signoff_trial`
+     - 0484eef flow, d77c216 fill
+     - trial: first router iteration kept with its violations, fill, GDS,
+       whole sign-off
+     - -0.046
+     - -4.40
+     - -0.008 (FF)
+     - 0
+     - 31,141 router violations; deck count in the record
+     - 10,426 (cells, 55.1% of rows)
