@@ -89,5 +89,6 @@ One row per run that decided something. Timing is the slow corner in
      - -4.40
      - -0.008 (FF)
      - 0
-     - 31,141 router violations; deck count in the record
+     - 31,141 router violations; 515 deck markers in 12 rules on 54 of
+       270 windows
      - 10,426 (cells, 55.1% of rows)

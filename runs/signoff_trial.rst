@@ -153,3 +153,25 @@ What the trial says for the next runs:
 Later results
 -------------
 
+``drc`` ran the flow's deck on 54 of the die's 270 windows of 10 um and
+failed 12 rules with 515 markers, beyond 42,776 markers in 19 rules that
+stock blocks break too::
+
+    FAIL  drc          3 of 15 items passed, 2021 s
+            fail rule/M4.AUX.3: 122 of 'M4 may not bend' at (28.52, 130.42) ...
+            fail rule/M4.S.1: 118 of 'Min. vertical spacing between M4 : 24nm' at (28.57, 134.72) ...
+            fail rule/M4.S.2: 157 of 'Min. horizontal spacing between M4 : 40nm' at (27.85, 139.74) ...
+            fail rule/V4.S.1-2-3: 63 of 'Min. spacing between V4 : 33nm' at (22.81, 131.75) ...
+            fail rule/M5.S.2: 22 of 'Min. vertical spacing between M5 : 40nm' at (28.81, 135.60) ...
+            fail rule/M9.W.5: 9 of 'Max. width of M9 : 2000nm' at (25.00, 125.00) ...
+            fail rule/V5.S.1-2-3: 6, rule/V6.S.1-2-3: 5, rule/M3.S.6: 4, rule/M6.AUX.3: 4,
+                 rule/V3.W.1: 3, rule/M2.S.6: 2
+            note: the deck ran on 54 of the die's 270 windows; --seed draws others
+
+The M9.W.5 markers are the solid landing pads, which the grid stage has
+since replaced with bars (commit d8171fc). The rest are spread over the
+sampled windows, with the most in the west arm's upper part (69 markers in
+the 10 um window at (20, 130) um, 61 at (10, 120) and 37 at (20, 110)), where
+the router's first iteration left M4 and M5 wires that bend and crowd; they
+belong to the unfinished route. The V6.S.1-2-3 markers need a look once the route is
+clean: the tool's hint points at the grid's via arrays between M6 and M7.
