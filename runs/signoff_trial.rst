@@ -173,5 +173,20 @@ since replaced with bars (commit d8171fc). The rest are spread over the
 sampled windows, with the most in the west arm's upper part (69 markers in
 the 10 um window at (20, 130) um, 61 at (10, 120) and 37 at (20, 110)), where
 the router's first iteration left M4 and M5 wires that bend and crowd; they
-belong to the unfinished route. The V6.S.1-2-3 markers need a look once the route is
-clean: the tool's hint points at the grid's via arrays between M6 and M7.
+belong to the unfinished route. The tool's hint for V6.S.1-2-3 points at the grid's via
+arrays, but the marker at (25.14, 133.33) um is a signal via, which the
+routing check below also names (``_004664_`` in Lef58CutSpacingTable/V6);
+the other four were not traced.
+
+``routing`` failed 35 of 39 items with the router's own violation classes
+(8,508 end-of-line keep-outs on M2, 362 and 355 cut-spacing markers on V3
+and V4, 98 cut shorts on V2 and more), and passed ``rtl`` (6 of 6) and
+``mutants`` (2 of 2)::
+
+    FAIL  routing      4 of 39 items passed, 2118 s
+            fail rules/Lef58EolKeepOut/M2: 8508 in .../routing/violations.txt: ...
+            fail rules/Lef58CutSpacingTable/V3: 362 in .../routing/violations.txt: VDD and _006834_ at 55.570 99.645 um, ...
+            fail rules/Cut_Short/V2: 98 in .../routing/violations.txt: ...
+            and 23 more in report.json
+    PASS  rtl          6 of 6 items passed, 2158 s
+    PASS  mutants      2 of 2 items passed, 2164 s
