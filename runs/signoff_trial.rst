@@ -190,3 +190,13 @@ and V4, 98 cut shorts on V2 and more), and passed ``rtl`` (6 of 6) and
             and 23 more in report.json
     PASS  rtl          6 of 6 items passed, 2158 s
     PASS  mutants      2 of 2 items passed, 2164 s
+
+At 18:35 UTC, 47 minutes into the run, the timing audits of the three modes
+at SS (single-threaded, behind ``clocks``, ``sdc``, ``constrained`` and
+``exceptions``) were still running, and so were the run's last steps
+(``record``); their verdicts on the trial are not known. ``sdc``,
+``constrained`` and ``exceptions`` passed on this design in the CI's early
+run on the placed database. The IR figures at 1.25 times in this record
+(3.51% and 3.56%) are the sign-off's drops multiplied by 1.25 by hand, since
+the project's own check reads the run's ``report.json``, which the run
+writes at its end.
