@@ -50,14 +50,14 @@ $(FLOW_KEYS)/detail_route: $(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.
 	$(call flow_key,$(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.tcl $(FLOW_SCRIPTS),iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
 
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/detail_route
-	$(call FLOW_STAGE,detail_route,6_2_route)
+	$(call FLOW_STAGE,detail_route,6_2_route,$(ROUTE_THREADS))
 
 # Timing ECO on the routed database
 $(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
-	$(call FLOW_STAGE,eco,6_3_eco)
+	$(call FLOW_STAGE,eco,6_3_eco,$(ROUTE_THREADS))
 
 # Fill and final views
 $(FLOW_KEYS)/finish: $(FLOW_BUILD)/6_3_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE

@@ -2,12 +2,17 @@
 
 # LANES=8 builds a trial with that lane count under build/flow/lanes8.
 FLOW_THREADS := 8
+# Detailed routing and the ECO's routing run alone (two routers at once need more memory than the
+# machine's 47 GB), so they take 14 threads and leave one core free. Each stage's thread count is
+# fixed, since the router's result depends on it.
+ROUTE_THREADS := 14
 FLOW_BUILD ?= build/flow$(if $(LANES),/lanes$(LANES))
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_KEYS = $(FLOW_BUILD)/keys
 FLOW_SCRIPTS = flow/common.tcl flow/targets.tcl flow/scan_swap.tcl
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_RUN_THREADS = openroad -no_init -no_splash -threads $(1) -exit
 FLOW_MODES = func scan_shift scan_capture
 
 # Sources
@@ -71,7 +76,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_KEYS)/synth
 # Each saves its database under $(FLOW_BUILD) and its log under $(FLOW_LOGS).
 FLOW_STAGE = @set -o pipefail; mkdir -p $(FLOW_LOGS) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
 	FLOW_QUICK_PLACE=$(FLOW_QUICK_PLACE) \
-	$(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
+	$(call OPENROAD_RUN_THREADS,$(or $(3),$(FLOW_THREADS))) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
 
 $(FLOW_KEYS)/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) FORCE
 	$(call flow_key,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS),)

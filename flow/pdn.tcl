@@ -32,7 +32,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # The macros' supply pins are M4 stripes across their full width. M5 straps over each macro meet
 # them and rise to the core grid's M6.
-define_pdn_grid -name macros -macro -cells $macro_master -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
+# The halo is where the core grid's straps stop short of a macro. At the rows' 1.08 um keep-out,
+# the M5 straps stopped 0.3 to 0.5 um short of the last rail under each macro and of the row ends
+# beside it, and the trial's worst drop on both rails was at cells on those rails (a clock buffer at
+# a row end beside a macro's pins for VDD, the rail under the macro row for VSS). At 0.3 um the
+# straps reach those rails and stay 1.2 um from the macro grid's first strap.
+define_pdn_grid -name macros -macro -cells $macro_master -halo {0.3 0.3 0.3 0.3} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

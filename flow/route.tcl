@@ -20,7 +20,9 @@ estimate_parasitics -global_routing
 puts $report [slack_table "Global route"]
 
 # Repair on global route parasitics
-repair_design
+# The margins leave room for extraction: on the trial route, 51 scan enable pins of the write queue
+# missed the 0.32 ns slew limit at the slow corner by up to 0.04 ns, after repair without margins.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/6_congestion_design.rpt
