@@ -54,7 +54,7 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/detail_route
 
 # Timing ECO on the routed database
 $(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS))
+	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
 	$(call FLOW_STAGE,eco,6_3_eco,$(ROUTE_THREADS))

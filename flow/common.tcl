@@ -51,6 +51,18 @@ proc set_design_settings {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
 }
 
+# Hold repair with the kit's delay cells
+# The flow bars every *xp* cell, and with it the kit's HB delay cells. Hold repair alone gets them:
+# one delay cell covers the 25 to 30 ps that a return port input needs under its 0 ps hold budget,
+# where BUFx2 took two or three cells a bit, crowded along the notch's edge. They are barred again
+# afterwards, so that no other repair uses a delay cell as a buffer.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $margin -verbose
+    set_dont_use $::hold_delay_cells
+}
+
 # Stage databases
 # Cells added by repair get their supply pins connected before the save. A database is written under
 # a temporary name and renamed, so a failed stage leaves none.

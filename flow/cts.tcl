@@ -227,7 +227,7 @@ if {$tns_percent > 0} {
     sta::set_crpr_enabled 1
 }
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_hold 5
 }
 detailed_placement
 check_placement -verbose

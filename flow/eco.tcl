@@ -11,6 +11,11 @@ set report_file $flow_build/reports/6_3_eco.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# DROUTE_END_ITER and ROUTE_KEEP_VIOLATIONS act as in the detailed routing stage. With the latter,
+# routing violations that the detailed routing stage kept are routed again here before the rounds,
+# and what remains after them is saved and left to sign-off to count.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne "" ? $::env(DROUTE_END_ITER) : 40}]
+set keep [expr {[info exists ::env(ROUTE_KEEP_VIOLATIONS)] && $::env(ROUTE_KEEP_VIOLATIONS) eq "1"}]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
@@ -57,6 +62,28 @@ proc worst {path_delay} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
 }
 
+proc route_again {label} {
+    detailed_route -output_drc $::flow_build/reports/6_3_eco_drc.rpt -droute_end_iter $::end_iteration -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts $::report "$label: detailed route left $violations violations"
+    flush $::report
+    if {$violations > 0 && !$::keep} {
+        close $::report
+        save_stage 6_3_eco_failed
+        error "eco: $violations routing violations after $label"
+    }
+}
+
+# Violations kept by the detailed routing stage
+set kept 0
+set route_report $flow_build/reports/6_2_route.rpt
+if {[file exists $route_report]} {
+    regexp {detailed route: ([0-9]+) violations} [read [open $route_report]] -> kept
+}
+if {$kept > 0} {
+    route_again "continued routing of the $kept kept violations"
+}
+
 set round 0
 while 1 {
     extract_routed
@@ -74,7 +101,7 @@ while 1 {
         repair_timing -setup -repair_tns 100 -verbose
         sta::set_crpr_enabled 1
     }
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_hold 5
 
     # Cells that stayed as they were keep their places; new and resized ones are legalised round them.
     set after [cell_snapshot]
@@ -123,15 +150,7 @@ while 1 {
     puts $report [format "round %d: %d cells new, changed or moved, %d nets rerouted" $round $changed_cells [dict size $touched]]
     flush $report
     global_route -end_incremental -congestion_report_file $flow_build/reports/6_3_eco_congestion.rpt
-    detailed_route -output_drc $flow_build/reports/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts $report "round $round: detailed route left $violations violations"
-    flush $report
-    if {$violations > 0} {
-        close $report
-        save_stage 6_3_eco_failed
-        error "eco: $violations routing violations after round $round"
-    }
+    route_again "round $round"
 }
 
 # Antennas
@@ -140,9 +159,7 @@ set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
     repair_antennas
-    detailed_route -output_drc $flow_build/reports/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
-    puts $report "antenna round $antenna_rounds: detailed route left [detailed_route_num_drvs] violations"
-    flush $report
+    route_again "antenna round $antenna_rounds"
 }
 check_antennas -report_file $flow_build/reports/6_3_eco_antennas.rpt
 puts $report [clock_table "Clock trees after the ECO"]

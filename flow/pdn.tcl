@@ -44,6 +44,129 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Straps at the rows' ends beside the macros
+# The core grid's M5 straps keep their 5.4 um pitch whatever the macros' places, so a row that ends
+# at a macro's keep-out can run up to 5.4 um of M1 and M2 rail past its last strap. The trial's
+# worst VDD drop was at such a row end, where the clock buffer of a macro's clock pins and the
+# write data registers stand beside the macro's pins. Each side of a macro with rows gets one M5
+# strap of each net 0.4 and 0.66 um inside the rows' end, joined to every rail of its net that it
+# crosses by the grid's own via stack and to the M6 straps by the grid's M5 to M6 via. A strap that
+# would come within 0.1 um of another M5 shape (the grid keeps 0.072) is left out and counted.
+proc rail_end_straps {} {
+    global block dbu
+    set tech [ord::get_db_tech]
+    set m3 [$tech findLayer M3]
+    set m5 [$tech findLayer M5]
+    foreach name {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58 via5_6_120_288_1_2_58_322} {
+        set via($name) [$block findVia $name]
+        if {$via($name) eq "NULL"} {
+            error "pdn: the grid has no via $name for the straps at the rows' ends"
+        }
+    }
+    # Shapes of the grid by net: M2 rails, M5 and M6 straps
+    set m5_shapes {}
+    foreach net {VDD VSS} {
+        set rails($net) {}
+        set m6($net) {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                switch $layer {
+                    M2 { lappend rails($net) $shape }
+                    M5 { lappend m5_shapes $shape }
+                    M6 { lappend m6($net) $shape }
+                }
+            }
+        }
+    }
+    # Row ends beside a macro: {x side} -> {y_min y_max}
+    set ends {}
+    set reach [expr {round(1.3 * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach x [list [$box xMin] [$box xMax]] side {1 -1} {
+            foreach macro $macros {
+                if {[$box yMin] >= [$macro yMax] || [$box yMax] <= [$macro yMin]} continue
+                set gap [expr {$side > 0 ? $x - [$macro xMax] : [$macro xMin] - $x}]
+                if {$gap < 0 || $gap > $reach} continue
+                set key [list $x $side]
+                if {[dict exists $ends $key]} {
+                    lassign [dict get $ends $key] y1 y2
+                    dict set ends $key [list [expr {min($y1, [$box yMin])}] [expr {max($y2, [$box yMax])}]]
+                } else {
+                    dict set ends $key [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set width [expr {round(0.12 * $dbu)}]
+    set clearance [expr {round(0.1 * $dbu)}]
+    set added 0
+    set skipped 0
+    dict for {key span} $ends {
+        lassign $key x side
+        lassign $span y1 y2
+        foreach net {VDD VSS} inset {0.4 0.66} {
+            # The strap's inner edge stands inset um from the rows' end.
+            set offset [expr {round($inset * $dbu)}]
+            set sx1 [expr {$side > 0 ? $x + $offset : $x - $offset - $width}]
+            set sx2 [expr {$sx1 + $width}]
+            set free 1
+            foreach shape $m5_shapes {
+                lassign $shape ax1 ay1 ax2 ay2
+                if {$ax1 < $sx2 + $clearance && $ax2 > $sx1 - $clearance && $ay1 < $y2 && $ay2 > $y1} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                incr skipped
+                continue
+            }
+            set cx [expr {($sx1 + $sx2) / 2}]
+            set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+            set low ""
+            set high ""
+            foreach rail $rails($net) {
+                lassign $rail rx1 ry1 rx2 ry2
+                if {$rx1 > $sx1 || $rx2 < $sx2 || $ry1 < $y1 || $ry2 > $y2} continue
+                set cy [expr {($ry1 + $ry2) / 2}]
+                foreach name {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58} {
+                    odb::dbSBox_create $swire $via($name) $cx $cy STRIPE
+                }
+                # The M3 patch that the grid's own stacks carry for the layer's minimum area
+                odb::dbSBox_create $swire $m3 [expr {$cx - 45}] [expr {$cy - 17}] [expr {$cx + 45}] [expr {$cy + 17}] DRCFILL
+                if {$low eq "" || $cy < $low} { set low $cy }
+                if {$high eq "" || $cy > $high} { set high $cy }
+            }
+            if {$low eq ""} {
+                odb::dbSWire_destroy $swire
+                incr skipped
+                continue
+            }
+            foreach strap $m6($net) {
+                lassign $strap mx1 my1 mx2 my2
+                set cy [expr {($my1 + $my2) / 2}]
+                if {$mx1 > $sx1 || $mx2 < $sx2 || $cy < $low || $cy > $high} continue
+                odb::dbSBox_create $swire $via(via5_6_120_288_1_2_58_322) $cx $cy STRIPE
+            }
+            odb::dbSBox_create $swire $m5 $sx1 [expr {$low - 60}] $sx2 [expr {$high + 60}] STRIPE
+            lappend m5_shapes [list $sx1 [expr {$low - 60}] $sx2 [expr {$high + 60}]]
+            incr added
+        }
+    }
+    puts [format "pdn: %d straps at %d row ends beside macros, %d left out" $added [dict size $ends] $skipped]
+}
+rail_end_straps
+
 # Package bumps
 # Bumps stand on a 50 um grid from (25, 25) um at the box's south-west corner, VDD where i + j is
 # even. A bump whose centre lies inside the L feeds the block through a 16 um M9 landing pad of

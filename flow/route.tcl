@@ -36,7 +36,7 @@ if {$tns_percent > 0} {
     sta::set_crpr_enabled 1
 }
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_hold 5
 }
 global_route -start_incremental
 detailed_placement

@@ -63,7 +63,7 @@ proc slack_table {title} {
 proc design_table {title} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set counts {cells 0 buffers 0 clock_buffers 0 hold_buffers 0}
+    set counts {cells 0 buffers 0 clock_buffers 0 hold_buffers 0 delay_cells 0}
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -80,6 +80,9 @@ proc design_table {title} {
             } elseif {[string match hold* $name]} {
                 dict incr counts hold_buffers
             }
+            if {[string match HB* [$master getName]]} {
+                dict incr counts delay_cells
+            }
         }
     }
     set core 0.0
@@ -87,7 +90,8 @@ proc design_table {title} {
         set box [$row getBBox]
         set core [expr {$core + double([$box dx]) * [$box dy] / $dbu / $dbu}]
     }
-    return [format "%s: %d cells, %d buffers (%d clock, %d hold), cell area %.0f um2, %.1f%% of the rows" \
+    return [format "%s: %d cells, %d buffers (%d clock, %d hold, %d of them delay cells), cell area %.0f um2, %.1f%% of the rows" \
         $title [dict get $counts cells] [dict get $counts buffers] [dict get $counts clock_buffers] [dict get $counts hold_buffers] \
+        [dict get $counts delay_cells] \
         $area [expr {100 * $area / $core}]]
 }
