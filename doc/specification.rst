@@ -334,13 +334,30 @@ maximum width, which a solid pad breaks.
      - (125, 125) VDD, (175, 125) VSS
 
 The grid has M1 and M2 rails, straps up to M7, and M8 and M9 as a power-only
-mesh with a landing pad under each bump. The IR limit is 3% per rail at 1.25
+mesh with a landing pad under each bump. The M5 straps (5.4 um pitch) stop
+0.3 um from a macro, so that they reach the last rail under the macro row and
+the rails at its top. Each side of a macro that rows end against gets one M5
+strap of each rail just inside the rows' end, joined to every rail that it
+crosses and to the M6 straps, since the regular pitch can leave up to 5.4 um
+of rail past the last strap there (:doc:`../runs/signoff_trial`, where the
+worst drop of each rail stood at such places). The IR limit is 3% per rail at 1.25
 times peak power. Static drop is linear in the load current, so sign-off
 holds each rail to 2.4% at the measured peak (the sustained workload), and
 the project's own report gives the figure at 1.25 times. Each macro counts
 2.5 mW. The kit's view of the macro carries internal power of its own, so the
 power run reads a run-time copy of the view without power groups, and 2.5 mW
 is added per instance.
+
+Ports and hold
+--------------
+
+Every data port has a buffer of its own next to its pin, added after the
+scan chains are stitched, so that each port's load and drive are one known
+cell. Hold repair, and only hold repair, may use the kit's HB delay cells,
+which the flow otherwise bars with every ``*xp*`` cell: the return port's
+inputs need 25 to 30 ps of delay each under their 0 ps hold budget, which took
+two or three ``BUFx2`` cells a bit on the first routes
+(:doc:`../runs/route_second`).
 
 Sign-off
 --------
