@@ -129,8 +129,12 @@ foreach chain $chains {
     set port_buffer [[$output_net getFirstOutput] getInst]
     set buffer_input [$port_buffer findITerm A]
     lappend old_buffers {*}[link_buffers $buffer_input]
+    # The port buffer is dont_touch (stitch stage), which also bars reconnecting its input.
+    set touch [$port_buffer isDoNotTouch]
+    $port_buffer setDoNotTouch 0
     $buffer_input disconnect
     $buffer_input connect $previous
+    $port_buffer setDoNotTouch $touch
 
     set names {}
     foreach inst $order {
