@@ -62,8 +62,38 @@ proc worst {path_delay} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
 }
 
+# The router can stop with DRT-1231 (a pin without an access point) on cells that the ECO didn't
+# touch, whose pins the wires around them now hide. The wires of every net on those cells go too,
+# and the router runs again, up to three times.
 proc route_again {label} {
-    detailed_route -output_drc $::flow_build/reports/6_3_eco_drc.rpt -droute_end_iter $::end_iteration -verbose 1
+    set log $::flow_build/reports/6_3_eco_route.log
+    for {set attempt 0} {1} {incr attempt} {
+        set failed [catch {tee -file $log {detailed_route -output_drc $::flow_build/reports/6_3_eco_drc.rpt \
+            -droute_end_iter $::end_iteration -verbose 1}} message]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log]]]
+        if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 3} {
+            error "eco: detailed route stopped in $label: $message"
+        }
+        set cleared {}
+        foreach {line pin} $pins {
+            set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin that the router could not reach"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} continue
+                dict set cleared [$net getName] 1
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+        puts $::report "$label: DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of [dict size $cleared] nets removed, routed again"
+        flush $::report
+    }
     set violations [detailed_route_num_drvs]
     puts $::report "$label: detailed route left $violations violations"
     flush $::report
