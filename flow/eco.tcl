@@ -110,7 +110,8 @@ set route_report $flow_build/reports/6_2_route.rpt
 if {[file exists $route_report]} {
     regexp {detailed route: ([0-9]+) violations} [read [open $route_report]] -> kept
 }
-if {$kept > 0} {
+# ECO_ROUTE_KEPT=0 leaves them to the rounds' routing, for a trial run short of time.
+if {$kept > 0 && (![info exists ::env(ECO_ROUTE_KEPT)] || $::env(ECO_ROUTE_KEPT) ne "0")} {
     route_again "continued routing of the $kept kept violations"
 }
 
