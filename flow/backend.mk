@@ -5,6 +5,8 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS) tools/stage_report.tcl flow/backend.sdc
 SIGNOFF_CONFIG ?= signoff/bismite_tdr.toml
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 8
+# A whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the file alone.
+SIGNOFF_RECORD ?= --record
 export ECO_ROUNDS ?= 2
 export ECO_ROUTE_KEPT ?= 1
 export DROUTE_END_ITER ?= 40
@@ -131,7 +133,7 @@ scan-flush-broken: $(SCAN_FLUSH_BUILD)/broken.vvp
 # others give, and the target fails if any of them fails.
 signoff: $(SIGNOFF_VIEWS) $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory -k scan-flush floorplan-check own-checks \
 	    OWN_FLOW_BUILD=$(FLOW_BUILD) OWN_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see the lines above)"; fi; \
