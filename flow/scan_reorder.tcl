@@ -7,13 +7,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_file $::flow_build/scan_chains.txt
+# The chains as stitched, which this stage never rewrites, so that a rerun reads what the stitching wrote
+set stitched_file $::flow_build/scan_chains_stitched.txt
 
 # Chain list
 proc odb_name {name} {
     return [string map {\[ \\\[ \] \\\]} $name]
 }
 set chains {}
-set text [open $chain_file]
+set text [open $stitched_file]
 while {[gets $text line] >= 0} {
     if {[string match #* $line]} continue
     set fields [split $line]
@@ -21,13 +23,16 @@ while {[gets $text line] >= 0} {
     foreach name [lrange $fields 4 end] {
         set inst [$block findInst [odb_name $name]]
         if {$inst eq "NULL"} {
-            error "scan reorder: no flop $name from $chain_file"
+            error "scan reorder: no flop $name from $stitched_file"
         }
         lappend flops $inst
     }
     lappend chains [list [lindex $fields 0] [lindex $fields 1] $flops]
 }
 close $text
+if {![llength $chains]} {
+    error "scan reorder: no chain in $stitched_file"
+}
 
 # Synchronizer pairs, kept together as the stitching placed them
 proc stays_paired {first second} {

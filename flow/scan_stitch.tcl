@@ -10,6 +10,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set band_height 2.16
+# The clock tree stage reorders the chains and writes scan_chains.txt again from this file's copy,
+# scan_chains_stitched.txt, which stays as the stitching left it.
 set chain_file $::flow_build/scan_chains.txt
 
 # Clock source of a register
@@ -222,6 +224,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     puts $chain_text "$index $domain $length [expr {$length % 2}] [join $names { }]"
 }
 close $chain_text
+file copy -force $chain_file $::flow_build/scan_chains_stitched.txt
 
 # Ties left without loads
 foreach net [lsort -unique $ties] {
