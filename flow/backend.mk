@@ -1,7 +1,7 @@
 # Back end of Bismite-TDR: scan stitching, clock trees, routing, fill, GDS and sign-off
 # Included after flow/flow.mk, whose build folder, content keys and stage recipe it shares.
 
-BACKEND_SCRIPTS = $(FLOW_SCRIPTS) tools/stage_report.tcl flow/backend.sdc
+BACKEND_SCRIPTS = $(FLOW_SCRIPTS) tools/stage_report.tcl flow/backend.sdc flow/port_buffers.tcl
 SIGNOFF_CONFIG ?= signoff/bismite_tdr.toml
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 8

@@ -1,6 +1,7 @@
 # Clock trees, port budgets against them, and timing repair at both corners
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
+source $project_root/flow/port_buffers.tcl
 load_stage 4_2_stitch
 read_sdc $flow_sdc
 set block [ord::get_db_block]
@@ -227,7 +228,7 @@ if {$tns_percent > 0} {
     sta::set_crpr_enabled 1
 }
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-    repair_hold 5
+    with_port_buffers_free {repair_hold 5}
 }
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@
 # and routes again incrementally. ECO_ROUNDS (2 by default) bounds the rounds.
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
+source $project_root/flow/port_buffers.tcl
 load_stage 6_2_route
 source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_3_eco.rpt
@@ -132,7 +133,7 @@ while 1 {
         repair_timing -setup -repair_tns 100 -verbose
         sta::set_crpr_enabled 1
     }
-    repair_hold 5
+    with_port_buffers_free {repair_hold 5}
 
     # Cells that stayed as they were keep their places; new and resized ones are legalised round them.
     set after [cell_snapshot]

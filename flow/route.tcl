@@ -1,6 +1,7 @@
 # Global routing with repair, and the convergence gate before detailed routing
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
+source $project_root/flow/port_buffers.tcl
 load_stage 5_cts
 source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_route.rpt
@@ -36,7 +37,7 @@ if {$tns_percent > 0} {
     sta::set_crpr_enabled 1
 }
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-    repair_hold 5
+    with_port_buffers_free {repair_hold 5}
 }
 global_route -start_incremental
 detailed_placement

@@ -1,5 +1,6 @@
 # Scan stitching after placement, with repair of the new links and legalization
 source [file dirname [info script]]/common.tcl
+source $project_root/flow/port_buffers.tcl
 load_stage 4_place
 read_sdc $flow_sdc
 
@@ -13,18 +14,7 @@ source $project_root/flow/scan_stitch.tcl
 # be removed or resized, while their nets stay free for repair.
 set port_buffers_before [llength [[ord::get_db_block] getInsts]]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
-            $inst setDoNotTouch 1
-            incr port_buffers
-        }
-    }
-}
+set port_buffers [mark_port_buffers]
 puts "stitch: [expr {[llength [[ord::get_db_block] getInsts]] - $port_buffers_before}] port buffers added, $port_buffers BUFx2 cells on port nets kept"
 
 # Long links and the new buffers' nets
