@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 export ECO_ROUNDS ?= 2
 export ECO_ROUTE_KEPT ?= 1
+export ECO_ANTENNA_ROUNDS ?= 3
 export DROUTE_END_ITER ?= 40
 export ROUTE_KEEP_VIOLATIONS ?=
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -57,7 +58,7 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/detail_route
 
 # Timing ECO on the routed database
 $(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) kept=$(ECO_ROUTE_KEPT) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
+	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) kept=$(ECO_ROUTE_KEPT) antenna=$(ECO_ANTENNA_ROUNDS) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
 	$(call FLOW_STAGE,eco,6_3_eco,$(ROUTE_THREADS))

@@ -187,8 +187,10 @@ while 1 {
 
 # Antennas
 # Diodes where the routed wires break the ratio, and the router again, for up to three rounds.
+# ECO_ANTENNA_ROUNDS (3 by default) bounds the rounds; 0 only reports, for a trial run short of time.
+set antenna_limit [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     incr antenna_rounds
     repair_antennas
     route_again "antenna round $antenna_rounds"
