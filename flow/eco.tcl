@@ -200,4 +200,5 @@ puts $report [clock_table "Clock trees after the ECO"]
 puts $report [design_table 6_3_eco]
 close $report
 puts [read [open $report_file]]
+connect_port_buffer_supplies
 save_stage 6_3_eco

@@ -1,6 +1,7 @@
 # Fill, final database, netlist and DEF, extraction and the final timing at both corners
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
+source $project_root/flow/port_buffers.tcl
 load_stage 6_3_eco
 source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_final.rpt
@@ -17,6 +18,7 @@ global_connect
 
 # Final views
 # The DEF is written beside the GDS, since the layer tech file finds its LEFs relative to the DEF.
+connect_port_buffer_supplies
 save_stage 6_final
 write_def $flow_build/6_final.def
 set physical_only {}

@@ -35,3 +35,9 @@ proc with_port_buffers_free {script} {
     }
     return -options $options $message
 }
+
+# global_connect skips dont_touch cells (ODB-0383), which left the port buffers' supply pins
+# unconnected, so they get them with the marks lifted. Called before each save from the stitch stage on.
+proc connect_port_buffer_supplies {} {
+    with_port_buffers_free {global_connect}
+}

@@ -27,4 +27,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_timing 4_2_stitch
+connect_port_buffer_supplies
 save_stage 4_2_stitch
