@@ -353,11 +353,12 @@ Ports and hold
 
 Every data port has a buffer of its own next to its pin, added after the
 scan chains are stitched, so that each port's load and drive are one known
-cell. Hold repair, and only hold repair, may use the kit's HB delay cells,
-which the flow otherwise bars with every ``*xp*`` cell: the return port's
-inputs need 25 to 30 ps of delay each under their 0 ps hold budget, which took
-two or three ``BUFx2`` cells a bit on the first routes
-(:doc:`../runs/route_second`).
+cell; they are dont_touch, so that timing repair keeps them. Hold repair, and
+only hold repair, may use the kit's HB delay cells, which the flow otherwise
+bars with every ``*xp*`` cell: the return port's inputs need 25 to 30 ps of
+delay each under their 0 ps hold budget, which took two or three ``BUFx2``
+cells a bit on the first routes (:doc:`../runs/route_second`). On the third
+route the resizer still chose none of them (:doc:`../runs/route_third`).
 
 Sign-off
 --------

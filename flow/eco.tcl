@@ -69,8 +69,10 @@ proc worst {path_delay} {
 proc route_again {label} {
     set log $::flow_build/reports/6_3_eco_route.log
     for {set attempt 0} {1} {incr attempt} {
-        set failed [catch {tee -file $log {detailed_route -output_drc $::flow_build/reports/6_3_eco_drc.rpt \
-            -droute_end_iter $::end_iteration -verbose 1}} message]
+        # tee takes the command as a list and substitutes nothing in it.
+        set command [list detailed_route -output_drc $::flow_build/reports/6_3_eco_drc.rpt \
+            -droute_end_iter $::end_iteration -verbose 1]
+        set failed [catch {tee -file $log $command} message]
         if {!$failed} break
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log]]]
         if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 3} {
