@@ -74,7 +74,8 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 
 # GDS
 # The layer tech file names its LEFs relative to the DEF's folder; a DEF read from anywhere else
-# loses its vias with only a warning. The macro has no layout (GDS_ALLOW_EMPTY).
+# loses its vias with only a warning. The macro has no layout (GDS_ALLOW_EMPTY). KLayout takes the
+# format from the name's ending, so the stream goes to a .partial.gds first.
 $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --reference-dir $(FLOW_BUILD) \
@@ -86,10 +87,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bismite_tdr \
 	    -rd in_def=$(FLOW_BUILD)/6_final.def \
 	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	    -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	    -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_gds.log
 	@if grep -qi 'error\|warning.*via' $(FLOW_LOGS)/6_gds.log; then echo "gds: errors or via warnings in $(FLOW_LOGS)/6_gds.log"; exit 1; fi
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds tools/layout_image.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@ -r tools/layout_image.py

@@ -163,3 +163,40 @@ The port buffers, the thinner crowd at the notch and the extra straps left
 the count where it was: the first iteration is not what holds the route
 back. What the later iterations make of it is still unmeasured, since no run
 has let them go on.
+
+ECO
+---
+
+The ECO stage ran for the first time. On the routed and extracted database
+it found, before any change::
+
+    Routed and extracted, round 0
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow            -51.2      -4047.2          8.5          0.0
+    fast            213.8          0.0         -6.7        -52.6
+
+Its first try stopped in round 1 on ``[ERROR STA-0574] -droute_end_iter
+'$::end_iteration' is not a positive integer``: OpenROAD's ``tee`` takes
+the router's command as a list and substitutes nothing in it (fixed in
+commit ea67c5e). Rerun from the routed database (``make signoff -o
+build/flow/6_2_route.odb``, since commit a16ad6d's stitch stage would
+otherwise have rerun every stage after it), round 1 repaired setup at 373
+endpoints (139 cells resized, 8 buffers, one clone) to a worst slack of
++0.06 ps on the extracted wires, where new nets carry wire-load estimates
+(``[WARNING EST-0027]``), and hold with 146 buffers to +5 ps; 285 cells
+were new, changed or moved and 734 nets lost their wires. The router then
+stopped on ``[ERROR DRT-1231]`` at six flop D pins that the round had not
+touched, among them ``u_staging.u_bank3_lo.read_data[12]`` and
+``g_lane[0].u_lane.a_alpha_base[6]``, the same pins as in a test ECO on the
+trial route. The stage removed the wires of the 30 nets on those six cells
+and ran the router again, as it should::
+
+    round 1: DRT-1231 on 6 pins, wires of 30 nets removed, routed again
+
+That second pass had covered 10% of the die after 4.6 minutes. At that pace
+the ECO, fill and the whole sign-off would not have finished inside the
+session, so the ECO was stopped there, unfinished, and the stage ran again
+with ``ECO_ROUNDS=0``: it extracts and reports, and changes nothing. The
+sign-off below is therefore of the routed database without the ECO's
+repair. Whether the rerouted pass clears DRT-1231 at those six pins is not
+known yet.
