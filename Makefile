@@ -15,13 +15,16 @@ help:
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include tb/bench.mk
+
+# Run-time view of the macro for the sign-off command, without its power groups. It stands
+# ahead of the included makefiles, whose rules name it as a prerequisite.
+SIGNOFF_VIEWS = build/views/fakeregfile_128x64.lib
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/x_reset/x_reset.mk
 -include tests/own_checks.mk
 
-# Run-time view of the macro for the sign-off command, without its power groups
-SIGNOFF_VIEWS = build/views/fakeregfile_128x64.lib
+# Its recipe
 build/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib flow/strip_liberty_power.py
 	@mkdir -p $(@D)
 	python3 flow/strip_liberty_power.py $< $@
