@@ -92,3 +92,14 @@ One row per run that decided something. Timing is the slow corner in
      - 31,141 router violations; 515 deck markers in 12 rules on 54 of
        270 windows
      - 10,426 (cells, 55.1% of rows)
+   * - :doc:`route_third`
+     - aa5c322 to 41da298 (see the record)
+     - port buffers, grid straps at the macros; global route after repair;
+       first router iteration kept; ECO round stopped unfinished, ECO
+       without changes; fill, GDS, whole sign-off
+     - -0.051 (routed, extracted, flow constraints); -0.008 at global route
+     - -4.05
+     - -0.007 (fast)
+     - 0
+     - 31,809 after the router's first iteration
+     - 10,499 (cells, 55.5% of rows)

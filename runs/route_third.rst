@@ -18,7 +18,10 @@ of ``flow/flow.mk`` rerun a stage only when its inputs change):
 * synthesis, floorplan, grid and placement: commit aa5c322;
 * stitching, clock trees and global routing: commit d0eb964, after three
   stops on the way, each fixed at its cause (below);
-* detailed routing, ECO, fill and sign-off: commit a16ad6d.
+* detailed routing: commit a16ad6d;
+* the ECO stage without changes (``ECO_ROUNDS=0``), fill and GDS: commit
+  c3b2852;
+* the sign-off command: commit 41da298.
 
 Commit a16ad6d also connects the port buffers' supply pins in the stitch
 stage, so a clean run of it reruns from stitching; this run connected them
@@ -200,3 +203,111 @@ with ``ECO_ROUNDS=0``: it extracts and reports, and changes nothing. The
 sign-off below is therefore of the routed database without the ECO's
 repair. Whether the rerouted pass clears DRT-1231 at those six pins is not
 known yet.
+
+Fill, GDS and the stops on the way
+----------------------------------
+
+The finish stage ran as it stands. Streaming stopped once on ``ERROR:
+RuntimeError: Cannot determine format from filename in Layout.write``: the
+recipe wrote to ``6_final.gds.partial``, and KLayout takes the format from
+the name's ending; it now writes ``6_final.partial.gds`` (commit c3b2852).
+The first sign-off run then found no ``build/views/fakeregfile_128x64.lib``:
+the ``signoff`` rule of ``flow/backend.mk`` names the macro's run-time view
+as a prerequisite, and the Makefile defined its name only after including
+that file, so make read it empty (commit 41da298 defines it first; the
+earlier trial had found the view left by another target). While streaming,
+KLayout warned 61 times ``Joining path (or parts of it) because of
+short-edged begin or end segments`` on M2; see LVS below.
+
+Sign-off
+--------
+
+``signoff run signoff/bismite_tdr.toml --out build/signoff/full -j 14
+--record``, from ``make signoff``, in 42 minutes::
+
+    SIGNOFF FAIL bismite_tdr (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check in the "failed" list failed on one item only, ``nothing fails
+under the pending row ...: remove the row``: each passed on this database,
+and its row has gone from ``signoff/pending``. ``lock`` is not applicable in
+a clone outside the project's working folder, where the locked limits are
+not beside it. The open checks, with their lines:
+
+* **slack**: ``setup/func/SS: -0.051172 ns, u_tracker.lane_pass$_SDFFE_PP0P_/QN
+  to g_lane[0].u_lane.a_color_index[0]$_DFF_P_/D; 256 of 22525 endpoints
+  miss, by 4.047 ns in all`` (``scan_capture`` the same); ``hold/func/FF:
+  -0.009639 ns, desc_data[1] to u_desc_intake.alloc_descriptor[1]$_DFF_P_/D;
+  32 of 22521 endpoints miss, by 0.09217 ns in all`` (each mode the same).
+  These are the ECO stage's round-0 figures, which the stopped round had
+  repaired on the extracted wires.
+* **electrical**: ``slew/func/SS: 25 pins over; worst _101837_/A 0.3607 ns
+  (at most 0.32)``, 18 pins at FF (worst 0.330 ns) and 2 at TT (0.3203
+  ns), in every mode. The port buffer item passes: every port has its
+  buffer.
+* **ir**: ``drop/VDD: 2.5964 % (at most 2.4), 18.2 mV at
+  clkbuf_4_15__f_clk_regs (105.894, 92.61)``; ``drop/VSS: 2.1469 %, 15 mV
+  at clkbuf_3_7_0_clk_regs (105.894, 92.34)`` passes. The trial read 2.80%
+  and 2.85%. The worst cells are now clock tree buffers beside the notch's
+  inner corner, where the nearest bumps stand over the notch and feed
+  nothing.
+* **clocks**: ``slew/func/TT: 114.75 ps (at most 60),
+  u_ingress.g_bank[2].g_entry[0].data[12]$_DFF_P_/CLK; 132 of 10816 pins
+  over``, in each mode; insertion, skew and the port-path registers pass.
+* **lvs**: ``1724 shorts: net8019 to tex_data[326], VDD to VSS to _000025_
+  to _000028_, ...``, from the router's first iteration, and ``31 wires, vias
+  or pins of the database are missing from the GDS: on M2 at 39.894 3.123
+  um, ...``, which goes with the 61 joined paths above.
+* **drc**: 19 of 21 items fail, with the router's violations
+  (``V1.M2.EN.2`` 16,655, ``M3.S.6`` 2,059, ``M2.S.6`` 392, ``M4.AUX.3``
+  140 and more) and the 31 missing wires.
+* **routing**: 42 of 46 items fail with the router's violations
+  (``Corner_Spacing`` 8,058 on M3, 2,479 on M4, 1,549 on M2 and more).
+
+``sdc``, ``constrained``, ``exceptions``, ``bench``, ``coverage``,
+``mutants``, ``design``, ``size`` and ``goals`` passed. The recorded figures
+went to ``runs/signoff.csv``: among them 58,607 cells at synthesis, 10,499
+um2 of cells, 546,580 um of wire, 59.753 mW at the sustained workload, 69,302
+timed endpoints.
+
+The own checks
+--------------
+
+``make signoff`` then started the project's own checks, whose scan flush
+depends on the chain list of the clock tree stage. That list had been
+written over by a stitch stage that a content key started (the pulled
+commit a16ad6d changed the stitch stage), so the own checks' make began to
+rebuild the clock trees; it was stopped, and the own checks ran on the final
+database with the stages marked as made (``make -k scan-flush
+floorplan-check own-checks -o build/flow/5_cts.odb ...``). The chain list
+they read has each chain's flops in the stitching's order, not the clock
+tree stage's; the scan flush reads only each chain's index, domain, length
+and inversion from it, which the reorder keeps.
+
+Their lines::
+
+    scan flush: PASS                       (16 chains, 72 bits each, 0 wrong)
+    ok   utilization: 52.94% of the L's 21927.2 um2 core at the floorplan
+    floorplan check: 0 failures
+    PASS vt_share: SLVT 12.2% of 66515 cells (limit 25%); L 28.7%, R 59.1%, SL 12.2%
+    FAIL ir_scaled: VDD 2.596% at the workload's power, 3.245% at 1.25 times (limit 3.0%)
+    PASS ir_scaled: VSS 2.147% at the workload's power, 2.684% at 1.25 times (limit 3.0%)
+    X-RESET PASS 385 cycles checked, 4 quads, 2 writes and 7 reads
+
+Next
+----
+
+* Let the router iterate: its first iteration now takes 26 minutes on 14
+  threads, and no run has measured the later ones on this design. Start it
+  early in a session, from a clean ``make signoff`` of the current commit.
+* Finish the ECO round: the rerouted pass after DRT-1231 was stopped at 10%.
+* Hold delay cells: test ``set_opt_config -disable_buffer_pruning`` around
+  hold repair. A public OpenROAD issue, "Unable to repair hold after #7915"
+  (The-OpenROAD-Project/OpenROAD), reports that the resizer's buffer pruning
+  drops delay buffers from hold repair and names that option as the way
+  round it; it was not tried here.
+* VDD drop at the notch's inner corner, where the clock tree's upper
+  buffers stand: more M8 and M9 there, or the tree's root away from it.
+* Clock pin slew at TT behind the write queue's clock gates.
+* The 31 M2 wires lost between the DEF and the GDS: read the joined paths
+  at the reported points.
+* The chain list: a clean run rewrites it in the clock tree stage's order.
