@@ -300,11 +300,17 @@ Next
   threads, and no run has measured the later ones on this design. Start it
   early in a session, from a clean ``make signoff`` of the current commit.
 * Finish the ECO round: the rerouted pass after DRT-1231 was stopped at 10%.
-* Hold delay cells: test ``set_opt_config -disable_buffer_pruning`` around
+* Hold delay cells: set ``set_opt_config -disable_buffer_pruning`` around
   hold repair. A public OpenROAD issue, "Unable to repair hold after #7915"
   (The-OpenROAD-Project/OpenROAD), reports that the resizer's buffer pruning
   drops delay buffers from hold repair and names that option as the way
-  round it; it was not tried here.
+  round it. ``report_buffers -filtered`` on this run's globally routed
+  database, with the delay cells freed (a script run by hand), agrees: by
+  default it keeps HB2xp67 and HB3xp67 among ten buffers and reports
+  ``BUFx2_ASAP7_75t_R is the buffer chosen for hold fixing``; with the
+  option set, ``All 40 buffers are available because buffer pruning has been
+  disabled`` and its hold buffer list begins with HB4xp67, HB3xp67, HB2xp67
+  and HB1xp67. No hold repair has run with the option yet.
 * VDD drop at the notch's inner corner, where the clock tree's upper
   buffers stand: more M8 and M9 there, or the tree's root away from it.
 * Clock pin slew at TT behind the write queue's clock gates.
