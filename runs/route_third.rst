@@ -263,6 +263,23 @@ not beside it. The open checks, with their lines:
 * **routing**: 42 of 46 items fail with the router's violations
   (``Corner_Spacing`` 8,058 on M3, 2,479 on M4, 1,549 on M2 and more).
 
+Worst slack per mode and corner from the ``slack`` check's items (ns)::
+
+    mode          corner   setup      hold
+    func          SS      -0.0512    +0.0085
+    func          TT      +0.1494    +0.0048
+    func          FF      +0.2153    -0.0096
+    scan_shift    SS      +0.0223    +0.0085
+    scan_shift    TT      +0.2319    +0.0048
+    scan_shift    FF      +0.3360    -0.0096
+    scan_capture  SS      -0.0512    +0.0085
+    scan_capture  TT      +0.1494    +0.0048
+    scan_capture  FF      +0.2153    -0.0096
+
+Power at the sustained workload (``func``, TT) is 59.75 mW: 21.21 mW
+internal, 15.89 switching, 0.16 leakage in the cells (10.49 of it in the
+clock network), and 22.83 mW in the macros.
+
 ``sdc``, ``constrained``, ``exceptions``, ``bench``, ``coverage``,
 ``mutants``, ``design``, ``size`` and ``goals`` passed. The recorded figures
 went to ``runs/signoff.csv``: among them 58,607 cells at synthesis, 10,499
