@@ -56,10 +56,17 @@ proc set_design_settings {} {
 # one delay cell covers the 25 to 30 ps that a return port input needs under its 0 ps hold budget,
 # where BUFx2 took two or three cells a bit, crowded along the notch's edge. They are barred again
 # afterwards, so that no other repair uses a delay cell as a buffer.
+# The resizer first prunes its buffer list to a few cells of each drive and footprint, and with the
+# pruning on it chose BUFx2_ASAP7_75t_R for hold and used no delay cell (3,791 BUFx2 at the clock
+# tree stage of the third route). With the pruning off, a hold repair on that route's extracted
+# database chose HB4xp67_ASAP7_75t_L, inserted only delay cells (128) and left hold at +5.0 ps. The
+# pruning is off only for hold repair.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
     unset_dont_use $::hold_delay_cells
+    set_opt_config -disable_buffer_pruning true
     repair_timing -hold -hold_margin $margin -verbose
+    set_opt_config -disable_buffer_pruning false
     set_dont_use $::hold_delay_cells
 }
 

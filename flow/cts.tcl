@@ -29,6 +29,43 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Leaf buffers beside their registers
+# Behind a write queue entry's clock gate the tree builder gives each leaf buffer a point of its
+# topology, which can lie far from the registers that it drives: the entry's data registers spread
+# over half the die, toward the staging banks that they feed. On the third route 55 leaf nets had a
+# register 30 to 70 um from their buffer, and 132 register clock pins behind those gates missed the
+# kit's 60 ps clock slew at TT. A leaf buffer with a register more than 25 um away moves to the
+# middle of its registers' bounding box, which lengthens only the single wire that feeds it. In a
+# trial on that route's stitched database, this moved 72 leaf buffers and left 3 leaf nets with a
+# register over 30 um away, none over 37 um (after legalisation; clock pin slews were not measured).
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set xs {}
+    set ys {}
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        if {![string match SDF* [[$sink getMaster] getName]]} continue
+        lassign [$sink getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        set far [expr {max($far, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+    if {[llength $xs] < 2 || $far <= 25 * [$block getDbUnitsPerMicron]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    $buffer setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    incr leaf_moves
+}
+puts $report "leaf buffers moved beside their registers: $leaf_moves"
+
 # Macro clock pins on the register tree
 # Each macro gets a buffer of its own beside its clock pins, fed from the node above the leaf that
 # clocks the nearest register of its wrapper. The macro is then clocked with its pin registers, and

@@ -20,8 +20,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 and M9 carry no signal, so each has a strap of each net every 5.4 um: on the third route the
+# static drop grew with the distance from the bumps (1.5 mV beside the (25,25) bump, 18 mV in the
+# column beside the notch, 35 to 80 um from the nearest VDD bumps), which is the top mesh's lateral
+# resistance at one 1.6 um strap of a net every 10.8 um. The spacing of 1.1 um keeps the deck's
+# 1.0 um between edges of 1 um and longer (M8.S.8, M9.S.8), and the width stays under 2 um (M8.W.5).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

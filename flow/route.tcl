@@ -30,10 +30,12 @@ global_route -end_incremental -congestion_report_file $flow_build/reports/6_cong
 
 estimate_parasitics -global_routing
 # Setup repair runs without clock reconvergence pessimism removal, for speed, as in the clock tree stage.
+# It keeps a margin of 30 ps for extraction: on the third route, setup at the slow corner was -8.0 ps
+# after this repair and -51.2 ps on the routed and extracted wires (256 endpoints).
 set tns_percent [expr {[info exists ::env(REPAIR_TNS_PERCENT)] ? $::env(REPAIR_TNS_PERCENT) : 100}]
 if {$tns_percent > 0} {
     sta::set_crpr_enabled 0
-    repair_timing -setup -repair_tns $tns_percent -verbose
+    repair_timing -setup -setup_margin 30 -repair_tns $tns_percent -verbose
     sta::set_crpr_enabled 1
 }
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
