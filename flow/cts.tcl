@@ -29,6 +29,61 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Small gated branches without a tree
+# 128 of the 171 clock gates, the slot tracker's mask gates, clock 4 registers each, and the tree
+# builder gave each of them three BUFx24 (384 buffers, 168 um2) in the tracker's corner of the die.
+# There, on the third route, cell area reached 76 to 86% of each 10 um bin and the router's first
+# iteration left 400 to 620 violations a bin, against about 100 elsewhere. A gate with at most 16
+# registers behind it drives them itself: its tree's buffers and dummy loads go, and the balancing
+# of gated branches below delays its clock pin instead, with smaller buffers ahead of the gate.
+set small_gate_limit 16
+proc gated_subtree {net} {
+    set registers {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend registers $iterm
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            # buffers, and the tree builder's dummy loads (CKINVDCx11 with its output open)
+            lappend cells $inst
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lassign [gated_subtree $output] more_registers more_cells
+                lappend registers {*}$more_registers
+                lappend cells {*}$more_cells
+            }
+        } else {
+            error "cts: unexpected [$inst getName] ($master) behind a clock gate"
+        }
+    }
+    return [list $registers $cells]
+}
+set small_gates 0
+set small_gate_cells 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    lassign [gated_subtree $gclk] registers cells
+    if {[llength $registers] > $small_gate_limit || ![llength $cells]} continue
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $gclk
+    }
+    foreach cell $cells {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        if {$output ne "NULL" && ![llength [$output getITerms]]} {
+            odb::dbNet_destroy $output
+        }
+    }
+    incr small_gates
+    incr small_gate_cells [llength $cells]
+}
+puts $report "small gated branches without a tree: $small_gates gates, $small_gate_cells buffers and dummy loads removed"
+
 # Leaf buffers beside their registers
 # Behind a write queue entry's clock gate the tree builder gives each leaf buffer a point of its
 # topology, which can lie far from the registers that it drives: the entry's data registers spread
