@@ -133,7 +133,12 @@ Clocking and resets
 two outside the block, so the AXI register port is timed together with the
 core without synchronizers. Every register access crosses between the two
 clocks, so the clock tree balances the ``axi_clk`` tree to the ``clk`` tree's
-insertion delay. A signal launched on ``axi_clk`` is seen by ``clk`` flops
+insertion delay. Branches behind clock gates are balanced to the ungated
+registers by buffers ahead of each gate's clock pin. A gate with at most 16
+registers behind it (the slot tracker's 128 mask gates, 4 registers each)
+drives them itself, without a tree, and a leaf buffer with a register more
+than 25 um away stands in the middle of its registers
+(:doc:`../runs/trials_fourth`). A signal launched on ``axi_clk`` is seen by ``clk`` flops
 for two cycles, so a counter clear crosses as a toggle and acts once.
 
 Each reset enters through a two-flop synchronizer in its own domain. All flops
@@ -334,7 +339,10 @@ maximum width, which a solid pad breaks.
      - (125, 125) VDD, (175, 125) VSS
 
 The grid has M1 and M2 rails, straps up to M7, and M8 and M9 as a power-only
-mesh with a landing pad under each bump. The M5 straps (5.4 um pitch) stop
+mesh with a landing pad under each bump. M8 and M9 carry a 1.6 um strap of
+each rail every 5.4 um, since the drop on the third route grew with the
+distance from the bumps, which is the top mesh's lateral resistance
+(:doc:`../runs/trials_fourth`). The M5 straps (5.4 um pitch) stop
 0.3 um from a macro, so that they reach the last rail under the macro row and
 the rails at its top. Each side of a macro that rows end against gets one M5
 strap of each rail just inside the rows' end, joined to every rail that it

@@ -334,3 +334,39 @@ Next
 * The 31 M2 wires lost between the DEF and the GDS: read the joined paths
   at the reported points.
 * The chain list: a clean run rewrites it in the clock tree stage's order.
+
+Later iterations: the route converges
+-------------------------------------
+
+The router ran again on the same global-route database, this time with its
+later iterations (``make route -o build/flow/6_1_global_route.odb
+DROUTE_END_ITER=30 ROUTE_KEEP_VIOLATIONS=1`` in the clone, at commit
+68d2c37). It converged after eight iterations::
+
+    iteration              violations   minutes
+    0                          31,809      45.1
+    1                           7,346      58.9
+    2                           6,390      48.3
+    3                             271      27.3
+    4                              24      11.5
+    5 (guide tiles)                 3       1.4
+    6 (guide tiles)                 3       0.1
+    7 (stubborn tiles)                0       6.3
+    [INFO DRT-0267] cpu time = 39:09:42, elapsed time = 03:19:01, memory = 24778.51 (MB), peak = 29651.84 (MB)
+    detailed route: 0 violations after at most 30 iterations
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+544,756 um of wire, most of it on M3 (188,435 um), M4 (131,357) and M2
+(111,162); 12,429 um on M7. The iterations took longer than the router
+alone would: on 14 threads beside it ran the fourth route's stages (at 2,
+then 8 niced threads), the scratch trials of :doc:`trials_fourth`, and for
+about half an hour a stray start of the sign-off command with 8 jobs, which
+a dry run of ``make signoff`` (``make -n``) set off, since that recipe's
+``$(MAKE)`` line runs even under ``-n``. That start also emptied this run's
+sign-off folder; its figures stand in ``runs/signoff.csv`` and above. The
+first iteration took 45 minutes against 26 alone.
+
+So the first-iteration violations of the earlier routes were never a wall:
+iterations 1 and 2 are the long ones, and from iteration 3 on the count
+falls by a factor of ten each time.

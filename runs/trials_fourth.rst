@@ -1,11 +1,13 @@
 Trials for the fourth route
 ===========================
 
-Scratch runs on the third route's databases (:doc:`route_third`), one
-OpenROAD thread each, beside that route's detailed routing. Each tested one
-cause of a sign-off miss before the flow changed; commit b1efa96 took the
-changes that the trials bore out. The scripts were scratch files outside the
-repository; what each ran is stated with its figures.
+Scratch runs on the third route's databases (:doc:`route_third`) and, for
+the small gated branches, on the fourth route's stitched database; one
+OpenROAD thread each, beside the third route's detailed routing. Each tested
+one cause of a sign-off miss or of the router's violations before the flow
+changed; commits b1efa96 and 30692d8 took the changes that the trials bore
+out. The scripts were scratch files outside the repository; what each ran is
+stated with its figures.
 
 Static drop: the top mesh
 -------------------------
@@ -81,6 +83,43 @@ the tree's figures stayed as they were (``clk`` at the slow corner: 378.1 ps
 mean and 68.1 ps skew without the move, 378.4 and 68.1 with it). The clock
 pin slews that the sign-off reads come only with a routed run.
 
+Small gated branches: the densest corner
+----------------------------------------
+
+The router's first iteration leaves its violations where the cells are
+densest. Cell area per 10 um bin of the third route's global-route database
+reaches 76 to 86% of the bin in the upper left (x = 0 to 50 um, y = 110 to
+140 um), and the router's first-iteration report counts 400 to 620
+violations in each of those bins, against about 100 elsewhere. One such bin
+holds 81 of the slot tracker's registers, 54 clock tree buffers and 25 gate
+delay buffers. A walk down every clock gate's branch of the routed database
+found::
+
+    gates 171, clock buffers behind gates 1474, area 602.0 um2
+    registers >=128: 43 gates, 1090 buffers
+    registers <16: 128 gates, 384 buffers
+
+The 128 small ones are the tracker's slot mask gates, 4 registers each, each
+with three ``BUFx24`` (1.31 um2 a gate, 168 um2 in all). The clock tree
+stage now takes the tree off any gate with at most 16 registers, so that the
+gate drives them itself, and its balancing of gated branches then puts
+buffers ahead of the gate's clock pin. The stage's tree part alone
+(``CTS_TREE_ONLY=1``) on the fourth route's stitched database::
+
+    small gated branches without a tree: 128 gates, 384 buffers and dummy loads removed
+    leaf buffers moved beside their registers: 67
+    gated branches, round 0: 143 of 171 gates early, largest gap 75.2 ps
+    gated branches, round 1: 0 of 171 gates early, largest gap 6.5 ps
+    gated branches: 347 delay buffers (BUFx4_ASAP7_75t_L)
+    Clock trees with gated branches balanced
+    corner   clock    registers   mean ps    min ps    max ps  skew ps
+    slow     clk         10716     423.9     386.5     469.8     83.3
+    fast     clk         10716     270.3     241.6     316.0     74.4
+
+against 23 delay buffers and the same 83.3 and 74.4 ps of skew without the
+change: 384 ``BUFx24`` gave way to 324 ``BUFx4``. Whether the corner then
+routes better is for the fourth route's detailed routing to show.
+
 Hold repair with the delay cells
 --------------------------------
 
@@ -108,18 +147,11 @@ trial above is a ``BUFx24`` (699 um2, about 7% of the cell area). With
 1,529 ``BUFx8`` and 366 ``BUFx12`` (353 um2), and ``clk``'s skew at the slow
 corner rose from 68.1 to 108.2 ps. Not taken.
 
-**Placement padding before routing.** The router's first iteration leaves its
-violations where the cells are densest. Cell area per 10 um bin of the third
-route's global-route database reaches 76 to 86% of the bin in the upper left
-(x = 0 to 50 um, y = 110 to 140 um), where one bin holds 81 of the slot
-tracker's registers, 54 clock buffers (``BUFx24``) of its gated slot trees
-and 25 gate delay buffers; the router's first-iteration report counts 400 to
-620 violations in each of those bins, against about 100 elsewhere. A
-legalisation with one site of padding on each side of every cell moved cells
-by 0.4 um on average (at most 15.7 um, wire length +5%) and left those bins'
-density within 3 points of what it was, so padding at that stage cannot thin
-them. Not taken; the density there comes from the clock trees and repair
-after placement.
+**Placement padding before routing.** On the third route's global-route
+database, a legalisation with one site of padding on each side of every cell
+moved cells by 0.4 um on average (at most 15.7 um, wire length +5%) and left
+the dense corner's bins (above) within 3 points of their density, so padding
+at that stage cannot thin them. Not taken.
 
 A start at two threads
 ----------------------
