@@ -32,14 +32,16 @@ $(FLOW_KEYS)/stitch: $(FLOW_BUILD)/4_place.odb flow/stitch.tcl flow/scan_stitch.
 $(FLOW_BUILD)/4_2_stitch.odb: $(FLOW_KEYS)/stitch
 	$(call FLOW_STAGE,stitch,4_2_stitch)
 
-# The stitching writes the chain list and the clock tree stage rewrites it in leaf order.
-$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/5_cts.odb
+# The stitching writes the chain list and the clock tree stage rewrites it in leaf order. A stage's
+# other outputs are grouped targets of its rule (&:), so that make reads their times again after the
+# stage has run: as plain targets without a recipe they kept the times that make had read before,
+# and a GDS older than a new final DEF was taken as up to date.
 
 # Clock trees
 $(FLOW_KEYS)/cts: $(FLOW_BUILD)/4_2_stitch.odb flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(call flow_key,$(FLOW_BUILD)/4_2_stitch.odb flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_KEYS)/cts
+$(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/scan_chains.txt &: $(FLOW_KEYS)/cts
 	$(call FLOW_STAGE,cts,5_cts)
 
 # Routing
@@ -67,10 +69,8 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
 $(FLOW_KEYS)/finish: $(FLOW_BUILD)/6_3_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
 	$(call flow_key,$(FLOW_BUILD)/6_3_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_KEYS)/finish
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_KEYS)/finish
 	$(call FLOW_STAGE,finish,6_final)
-
-$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 
 # GDS
 # The layer tech file names its LEFs relative to the DEF's folder; a DEF read from anywhere else
