@@ -21,11 +21,24 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
-define_process_corner -ext_model_index 0 X
-
+# Extraction
+# extract_parasitics drops the router's patches (the small rectangles that it adds for minimum area
+# and end-of-line rules) from the database that it runs on, and this stage saved its database after
+# extracting: the continued third route's sign-off found no patch in the final database and 10,318
+# corner spacings on M2 to M6 that the router had cleared. The wires are therefore extracted from a
+# copy of the database, in an OpenROAD process of its own, and this stage reads only the SPEF.
 proc extract_routed {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::flow_build/6_3_eco.spef
+    set copy $::flow_build/6_3_eco_extract.odb
+    set script $::flow_build/6_3_eco_extract.tcl
+    write_db $copy
+    set file [open $script w]
+    puts $file "read_db $copy"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules"
+    puts $file "write_spef $::flow_build/6_3_eco.spef"
+    close $file
+    exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+    file delete $copy $script
     foreach corner {slow fast} {
         read_spef -corner $corner $::flow_build/6_3_eco.spef
     }

@@ -103,3 +103,23 @@ One row per run that decided something. Timing is the slow corner in
      - 0
      - 31,809 after the router's first iteration
      - 10,499 (cells, 55.5% of rows)
+   * - :doc:`route_third` (continued)
+     - 68d2c37 routing; b1efa96 ECO stage, fill, GDS, sign-off
+     - the same global route; detailed route to convergence; ECO stage
+       without changes; fill, GDS, whole sign-off
+     - -0.071 (routed, extracted, flow constraints)
+     - -4.83
+     - -0.005 (fast)
+     - 0
+     - 0 after eight iterations
+     - 10,499 (cells, 55.5% of rows)
+   * - :doc:`trials_fourth`
+     - 68d2c37 databases, scratch scripts
+     - one-thread trials of the top mesh, the leaf buffers, the small gated
+       branches, hold repair and padding on the third route's databases
+     - n/a
+     - n/a
+     - +0.005 (fast, hold trial)
+     - n/a
+     - n/a
+     - n/a
