@@ -366,7 +366,10 @@ only hold repair, may use the kit's HB delay cells, which the flow otherwise
 bars with every ``*xp*`` cell: the return port's inputs need 25 to 30 ps of
 delay each under their 0 ps hold budget, which took two or three ``BUFx2``
 cells a bit on the first routes (:doc:`../runs/route_second`). On the third
-route the resizer still chose none of them (:doc:`../runs/route_third`).
+route the resizer still chose none of them (:doc:`../runs/route_third`): its
+buffer pruning kept ``BUFx2_ASAP7_75t_R`` as the hold buffer. Hold repair now
+runs with the pruning off, and on the fourth route 3,009 of its 3,018 hold
+buffers at global route are delay cells (:doc:`../runs/route_fourth`).
 
 Sign-off
 --------

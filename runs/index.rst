@@ -111,7 +111,9 @@ One row per run that decided something. Timing is the slow corner in
      - -4.83
      - -0.005 (fast)
      - 0
-     - 0 after eight iterations
+     - 0 after eight iterations; the sign-off's routing check 10,318
+       corner spacings with the router's patches dropped, none with them
+       kept (scratch run of the af02a07 ECO stage)
      - 10,499 (cells, 55.5% of rows)
    * - :doc:`trials_fourth`
      - 68d2c37 databases, scratch scripts
@@ -123,3 +125,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - n/a
+   * - :doc:`route_fourth`
+     - b1efa96 to stitching, 30692d8 clock trees and global route
+     - global route after repair
+     - -0.002 (global route)
+     - -0.002
+     - +0.005 (fast)
+     - 0
+     - n/a
+     - 10,273 (cells, 54.3% of rows)

@@ -370,3 +370,106 @@ first iteration took 45 minutes against 26 alone.
 So the first-iteration violations of the earlier routes were never a wall:
 iterations 1 and 2 are the long ones, and from iteration 3 on the count
 falls by a factor of ten each time.
+
+ECO stage, fill, GDS and sign-off on the converged route
+--------------------------------------------------------
+
+In the clone at commit b1efa96, with ``ECO_ROUNDS=0 ECO_ANTENNA_ROUNDS=0
+ECO_ROUTE_KEPT=0`` (for the session's time): the ECO stage extracted the
+wires and reported, and changed nothing::
+
+    Routed and extracted, round 0
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow            -71.1      -4832.6         11.5          0.0
+    fast            210.3          0.0         -4.8        -32.3
+    Clock trees after the ECO
+    corner   clock    registers   mean ps    min ps    max ps  skew ps
+    slow     axi_clk       100     386.6     385.8     387.4      1.6
+    slow     clk         10716     375.2     344.6     435.9     91.2
+    fast     axi_clk       100     227.7     226.9     228.7      1.8
+    fast     clk         10716     239.6     219.5     288.6     69.0
+
+The converged wires read 20 ps worse for setup than the first iteration's
+(-51.2 ps), and hold 2 ps better.
+
+``make gds`` then said nothing to do: the finish stage had written a new
+final DEF, but make had read the DEF's time before that stage ran, since the
+DEF was a target without a recipe, and took the old GDS as up to date. A
+sign-off started on that GDS was stopped, the GDS was streamed again by its
+own target, and commit 9f4efbc makes the DEF, the netlist and the chain list
+grouped targets of their stages (a two-rule test makefile shows the old form
+skipping the dependant and the new one remaking it). KLayout now warned 6
+times about joined paths, against 61.
+
+``signoff run signoff/bismite_tdr.toml --out build/signoff/full -j 12
+--record`` took 51 minutes::
+
+    SIGNOFF OPEN bismite_tdr (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+* **slack**: ``setup/func/SS: -0.07105 ns, u_tracker.lane_pass$_SDFFE_PP0P_/QN
+  to g_lane[0].u_lane.a_color_index[0]$_DFF_P_/D; 286 of 22525 endpoints
+  miss, by 4.833 ns in all`` (``scan_capture`` the same, ``scan_shift``
+  +0.019 ns); ``hold/func/FF: -0.007064 ns, desc_data[1] to
+  u_desc_intake.alloc_descriptor[1]$_DFF_P_/D; 22 of 22521 endpoints miss``
+  (every mode). TT passes (+0.144 ns setup, +0.004 ns hold).
+* **electrical**: ``slew/func/SS: 48 pins over; worst _101837_/A 0.3681 ns``,
+  29 at TT (0.3391 ns), 74 at FF (0.3561 ns).
+* **clocks**: ``slew/func/TT: 124.63 ps (at most 60),
+  u_ingress.g_bank[2].g_entry[0].data[12]$_DFF_P_/CLK; 120 of 10816 pins
+  over``; skew 85.4 ps and port-register skew 45.4 ps (limit 46.85) pass.
+* **ir**: ``drop/VDD: 2.5961 % (at most 2.4), 18.2 mV at
+  clkbuf_4_15__f_clk_regs (105.894, 92.61)``; VSS 2.1457% passes. The grid
+  is the one of the first pass; :doc:`trials_fourth` has the change.
+* **power**: 59.72 mW at TT on the workload, 22.83 mW of it the macros.
+* **lvs**: no short and no open; ``gds/wires: 5 wires, vias or pins of the
+  database are missing from the GDS: on M2 at 50.736 10.305 um, ...``. Each
+  of the five sits at the end of a DEF path that ends in a 3 nm segment
+  with no extension, e.g. ``VIA23 ( 50730 * ) ( 50733 * 0 )``, one for each
+  of KLayout's joined-path warnings but one.
+* **drc**: 7 of 9 judged items fail: ``V1.M2.EN.2`` 16,040, ``M3.S.6``
+  1,797, ``M2.S.6`` 360, ``V1.S.3`` 31, ``M2.S.2`` 2, ``M4.S.2`` 2, and the
+  five wires above; 43,535 markers in 20 rules that stock blocks break too
+  are not judged.
+* **routing**: 17 of 22 items fail, nearly all of them corner spacings
+  (1,088 on M2, 6,630 on M3, 2,387 on M4, 210 on M5, 3 on M6), with the
+  check's note ``no wire has a patch: extract_parasitics drops them, so write
+  the database and the DEF before it``.
+
+The own checks: scan flush passes on all 16 chains, the floorplan check
+passes (52.94%), SLVT is 12.2% of 66,515 cells, the four-state reset
+simulation passes, and ``ir_scaled`` fails on VDD (3.245% at 1.25 times)
+and passes on VSS (2.682%).
+
+The patches
+-----------
+
+The routed database's DEF holds 131,337 ``RECT`` records, the final one's
+1,014: the ECO stage ran ``extract_parasitics`` on its own database and
+saved it afterwards. Commit af02a07 extracts from a copy in an OpenROAD
+process of its own. That stage, then the finish stage, ran on the converged
+database in a scratch folder (``ECO_ROUNDS=0``): the final DEF kept all
+131,337, slack came out the same (-71.1 ps setup at SS, -4.8 ps hold at FF),
+and KLayout, streaming it with the GDS recipe's own commands, gave no
+joined-path warning. ``signoff run --only routing,drc,lvs`` on that
+database, in a clone of commit af02a07 with its own output folder:
+
+::
+
+    FAIL  lvs          7 of 8 items passed, 328 s
+            fail pending/*: nothing fails under the pending row bismite_tdr:lvs: remove the row
+    FAIL  routing      6 of 7 items passed, 1108 s
+            fail pending/*: nothing fails under the pending row bismite_tdr:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1741 s
+            fail pending/*: nothing fails under the pending row bismite_tdr:drc: remove the row
+            note: the deck ran on 54 of the die's 270 windows; --seed draws others
+            note: 44392 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Every item of the three checks passes but the pending row's own: with the
+patches, the routing check finds no violation, the deck none of its judged
+rules on the 54 windows that it drew (``V1.M2.EN.2`` and the corner spacings
+were the missing patches' end caps and fills), and LVS no short, no open and
+no wire of the database missing from the GDS. Their rows have gone from
+``signoff/pending``. This was a scratch composition (the committed ECO and
+finish stages on the converged database, the GDS recipe's commands by hand,
+three checks of the sign-off), not a ``make signoff`` run; the next whole run
+will show it again.

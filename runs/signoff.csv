@@ -9,12 +9,12 @@ bismite_tdr,core_area_um2,26238.6
 bismite_tdr,die_area_um2,26946
 bismite_tdr,excepted_endpoints,2392
 bismite_tdr,exceptions,6
-bismite_tdr,hold_slack_ns,-0.009639
+bismite_tdr,hold_slack_ns,-0.007064
 bismite_tdr,max_delays_ns,0.937
 bismite_tdr,period_ns,0.937
-bismite_tdr,power_mw,59.7534
+bismite_tdr,power_mw,59.7187
 bismite_tdr,quad_interval_margin,0
-bismite_tdr,setup_slack_ns,-0.051172
+bismite_tdr,setup_slack_ns,-0.07105
 bismite_tdr,synth_cells,58607
 bismite_tdr,timed_endpoints,69302
-bismite_tdr,wire_length_um,546582
+bismite_tdr,wire_length_um,544756
