@@ -6,8 +6,8 @@ detailed routing, with the flow's own thread counts. Synthesis came from the
 clone's first start (the same content key); floorplan, grid, placement and
 stitching ran at commit b1efa96, the clock trees and global routing at
 30692d8 (:doc:`trials_fourth` has the trials behind each change). Detailed
-routing, the ECO and the sign-off have not run on this route yet; its
-databases stand in the build folder for the next run to go on from.
+routing had started when this record was written (below); the ECO and the
+sign-off have not run on this route yet.
 
 Times: floorplan and grid 4 minutes, placement 29, stitching 3, clock trees
 with repair 34, global routing with repair 39, each niced beside a router
@@ -77,6 +77,22 @@ The repair did not reach its 30 ps margin: setup ended at -2.4 ps, against
 -8.0 on the third route. 2,677 cells fewer than the third route at this
 stage, 2,735 fewer hold buffers, 226 um2 less cell area and 54.3% of the
 rows against 55.5%.
+
+Detailed routing, first iteration so far
+----------------------------------------
+
+``make route`` (the flow's defaults, 14 threads, niced) started at commit
+af02a07 on this global route. Its first iteration's running count, against
+the third route's at the same points of its first iteration::
+
+    done    fourth route    third route
+    30%            6,831          7,012
+    60%           12,782         13,397
+    80%           18,370         19,161
+
+About 4% fewer, so the thinner corner did not change the first iteration
+much. The count at its end, and the later iterations, were not in when this
+record was written.
 
 What is not known yet
 ---------------------
