@@ -131,18 +131,29 @@ if {$kept > 0 && (![info exists ::env(ECO_ROUTE_KEPT)] || $::env(ECO_ROUTE_KEPT)
     route_again "continued routing of the $kept kept violations"
 }
 
+# Slew and capacitance limits count too: the continued third route's sign-off found 48 pins over
+# the 0.32 ns slew limit at SS and 74 at FF on its extracted wires, where the global route's
+# estimate had left none, and a round that only looked at slack would stop with them in place.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 set round 0
 while 1 {
     extract_routed
     puts $report [slack_table "Routed and extracted, round $round"]
+    set misses [electrical_misses]
+    puts $report [format "pins over the slew limit %d, over the capacitance limit %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     flush $report
-    if {([worst max] >= 0.0 && [worst min] >= 0.0) || $round >= $rounds} break
+    if {([worst max] >= 0.0 && [worst min] >= 0.0 && $misses == 0) || $round >= $rounds} break
     incr round
 
     set before [cell_snapshot]
     set terms_before [net_snapshot]
     global_route -start_incremental
-    repair_design
+    # A small margin, since the sign-off extracts the wires again with its own tool.
+    repair_design -slew_margin 5 -cap_margin 5
     if {[worst max] < 0.0} {
         sta::set_crpr_enabled 0
         repair_timing -setup -repair_tns 100 -verbose
