@@ -94,10 +94,29 @@ About 4% fewer, so the thinner corner did not change the first iteration
 much. The count at its end, and the later iterations, were not in when this
 record was written.
 
+Clock pin slew at TT on the global route's estimates
+----------------------------------------------------
+
+A scratch OpenSTA query (the kit's TT Liberty, the ``func`` SDC after the
+tree, propagated clocks) read the slew at every register and macro clock
+pin, with the global route's parasitic estimates on this route's and the
+third route's global-route databases, and with the ECO stage's extracted
+SPEF on the third route's converged ECO database::
+
+    database                                   pins     over 60 ps   worst (ps)
+    third route, global route, estimates       10,834   128          119.6
+    third route, ECO stage, extracted          10,834   120          124.6  u_ingress.g_bank[2].g_entry[0].data[12]
+    fourth route, global route, estimates      10,834     0           50.3  u_staging.u_bank0_lo.u_macro/wclk
+
+On the extracted third route the query gives the sign-off's own figure and
+pin (124.6 ps, 120 pins over); its 10,834 pins are the sign-off's 10,816
+and the nine macros' two clock pins each. On this route's estimates no pin is over;
+the sign-off's figure on its extracted wires is still to come.
+
 What is not known yet
 ---------------------
 
-The clock pin slews at TT, the static drop and the router's behaviour in the
-formerly densest corner come only with detailed routing, extraction and the
-sign-off. The patches that the ECO stage used to drop are kept from commit
+The clock pin slews at TT on extracted wires, the static drop and the
+router's behaviour in the formerly densest corner come only with detailed
+routing, extraction and the sign-off. The patches that the ECO stage used to drop are kept from commit
 af02a07 on, which this route's later stages will use.
