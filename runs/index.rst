@@ -134,3 +134,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0
      - n/a
      - 10,273 (cells, 54.3% of rows)
+   * - :doc:`route_fourth`
+     - 2c1a244 detailed route, dcebaad ECO without rounds, fill, GDS and
+       sign-off
+     - whole sign-off (slack, electrical and clocks open)
+     - +0.004 (extracted)
+     - 0
+     - -0.002 (FF, 4 endpoints)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,273 (cells)
