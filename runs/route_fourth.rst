@@ -207,14 +207,26 @@ reset simulation. The picture is ``runs/img/fourth_route.png``.
 
 The new miss is the port-register skew: the registers on port paths must lie
 within 5% of the period of the mean clock arrival, and the write queue's
-``beat_data`` registers arrive 49.3 ps after it. The fourth route's gated
-branches (small trees removed, leaf buffers moved) changed the arrivals
-around them; that path has not been traced yet.
+``beat_data`` registers arrive 49.3 ps after it. A query of the ECO stage's
+database traced the worst one, ``u_ingress.beat_data[239]``: its leaf
+``clkbuf_leaf_123_clk_regs`` sits among its 20 registers (within 3 by 6 um,
+at the top edge), but takes 99.5 ps at SS against 24 to 36 ps for every
+other stage of the path, because its parent ``clkbuf_4_13__f_clk_regs``
+stands at (102.5, 49.7) um, under the macro row, and drives 12 leaves at
+y = 111 to 145 um, up to 97.7 um away. Of the tree's 1,213 ``clkbuf``
+buffers, 39 have a sink more than 40 um away (Manhattan), among them
+``clkbuf_4_12`` to ``clkbuf_4_15__f_clk_regs`` (79.5 to 97.7 um, all at y = 49
+to 54 um) and upper levels of the write queue's gated trees. The flow's
+move beside the registers covers only leaf buffers; the same move for every
+level of the tree is the change that this asks for, and it needs the clock
+trees and routing again.
 
 What is open
 ------------
 
 Hold by 1.9 ps at FF on 4 endpoints, the worst a scan path between two write
-queue registers,
-two slew pins 4 ps over at SS, and the port-register skew. The ECO stage's
-timing round is too slow on a route of this size as it stands.
+queue registers; two slew pins 4 ps over at SS, both loads of
+``u_staging.u_bank2_lo.write_data_pin[3]``, a register that the swap trial
+did not change; and the port-register skew, which asks for the tree's upper
+levels beside their sinks. The ECO stage's timing round is too slow on a
+route of this size as it stands.
