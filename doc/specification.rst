@@ -138,7 +138,10 @@ registers by buffers ahead of each gate's clock pin. A gate with at most 16
 registers behind it (the slot tracker's 128 mask gates, 4 registers each)
 drives them itself, without a tree, and a leaf buffer with a register more
 than 25 um away stands in the middle of its registers
-(:doc:`../runs/trials_fourth`). A signal launched on ``axi_clk`` is seen by ``clk`` flops
+(:doc:`../runs/trials_fourth`). A buffer of an upper level that stands more
+than 20 um outside its sinks' bounding box moves to its middle, so that no
+level stays under the macro row far from the leaves that it feeds
+(:doc:`../runs/trials_fifth`). A signal launched on ``axi_clk`` is seen by ``clk`` flops
 for two cycles, so a counter clear crosses as a toggle and acts once.
 
 Each reset enters through a two-flop synchronizer in its own domain. All flops

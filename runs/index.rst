@@ -144,3 +144,12 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,273 (cells)
+   * - :doc:`trials_fifth`
+     - 1d04750 and the clock tree stage's change, scratch build folder
+     - clock tree stage on the fourth route's stitched database
+     - -0.001 (clock tree stage)
+     - -0.002
+     - +0.005 (fast)
+     - n/a
+     - n/a
+     - 10,142 (cells, 53.6% of rows)

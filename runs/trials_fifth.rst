@@ -1,0 +1,51 @@
+Trials for a fifth route: upper clock levels beside their sinks
+==============================================================
+
+The fourth route's sign-off (:doc:`route_fourth`) missed the port-register
+skew: the ``ret_data`` registers of the write queue arrived up to 49.3 ps
+after the mean at SS, over 5% of the period. The record traced it to four
+level-4 buffers of the register tree standing under the macro row, up to
+97.7 um from their leaves.
+
+The clock tree stage now moves a buffer that drives other clock buffers and
+stands more than 20 um outside its sinks' bounding box to the middle of that
+box, after the leaf moves and ahead of the legalisation. The whole clock
+tree stage ran with that change on the fourth route's stitched database, in
+a scratch build folder, on 6 threads, beside CI::
+
+    small gated branches without a tree: 128 gates, 384 buffers and dummy loads removed
+    leaf buffers moved beside their registers: 67
+    upper-level clock buffers moved beside their sinks: 22
+    Clock trees balanced
+    corner   clock    registers   mean ps    min ps    max ps  skew ps
+    slow     axi_clk       100     419.8     419.2     420.3      1.2
+    slow     clk         10716     414.0     384.8     469.8     85.0
+    fast     axi_clk       100     246.3     245.6     246.8      1.2
+    fast     clk         10716     262.7     238.3     297.1     58.7
+    After repair
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow             -0.6         -1.7          9.6          0.0
+    fast            209.4          0.0          4.5          0.0
+    5_cts: 62606 cells, 9784 buffers (1430 clock, 2379 hold, 2372 of them delay cells), cell area 10142 um2, 53.6% of the rows
+
+Against the fourth route's clock tree stage: ``clk`` at the slow corner has
+a mean of 414.0 ps (423.9) and a skew of 85.0 ps (83.3); after repair, 495
+fewer cells and 405 fewer hold buffers.
+
+Two scratch queries compared the two stage databases. Clock buffers with a
+sink more than 40 um away (Manhattan): 33 of 1,213 with the change, 39
+without. The ``clk`` arrival at the slow corner of the 1,165 port registers
+that the fourth route's sign-off listed, against the mean of all ``clk``
+registers, with the placement's parasitic estimates::
+
+    database                          mean (ps)   worst off the mean (ps)          over 46.85 ps
+    fourth route, clock tree stage      473.4     106.1  u_ingress.beat_data[251]        285
+    with the change                     457.2      58.7  u_ingress.beat_data[69]         278
+    fourth route, ECO stage, SPEF       408.7      53.2  u_ingress.beat_data[239]        107
+
+The placement estimates read the clock later than the extracted wires do
+(the last row is the fourth route's routed and extracted database, by the
+same query, where the sign-off read 49.3 ps and 66 registers over with its
+own mean), so the counts at the clock tree stage do not predict the
+sign-off's; the worst register's distance from the mean fell by 47 ps. The
+change has not been through routing and the sign-off.
