@@ -194,7 +194,7 @@ slew pins over, SS/TT/FF   2 / 0 / 0               48 / 29 / 74
 clock pin slew, TT         46.1 ps                 124.6 ps
 clock skew                 78.4 ps                 85.4 ps
 port-register skew, SS     49.3 ps (limit 46.85)   45.4 ps
-static drop VDD / VSS      1.34% / 1.34%           2.60% / 2.15%
+static drop VDD / VSS      1.339% / 1.335%         2.60% / 2.15%
 power                      60.06 mW                59.72 mW
 cells placed               63,838                  66,515
 wire length                532,788 um              n/a
