@@ -153,3 +153,12 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 10,142 (cells, 53.6% of rows)
+   * - :doc:`trials_fifth`
+     - e7219d9, the fourth route's stages through stitching
+     - global route after repair
+     - +0.002 (global route)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - n/a
+     - 10,232 (cells, 54.1% of rows)

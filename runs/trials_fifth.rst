@@ -49,3 +49,31 @@ same query, where the sign-off read 49.3 ps and 66 registers over with its
 own mean), so the counts at the clock tree stage do not predict the
 sign-off's; the worst register's distance from the mean fell by 47 ps. The
 change has not been through routing and the sign-off.
+
+Fifth route through global routing
+----------------------------------
+
+``make global-route`` at commit e7219d9 in a clone that carried the fourth
+route's build folder: the content keys reran the clock tree stage (which
+gave the trial's figures above exactly, on 8 threads) and global routing.
+No overflow (the stage stops on any)::
+
+    Global route after repair
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow              1.9          0.0          5.5          0.0
+    fast            222.5          0.0          2.8          0.0
+    slow     clk         10716     425.1     394.3     483.6     89.3
+    6_1_global_route: 63431 cells, 10603 buffers (1430 clock, 2668 hold, 2658 of them delay cells), cell area 10232 um2, 54.1% of the rows
+
+Against the fourth route's global route: setup +1.9 ps (-2.4), hold at FF
++2.8 ps (+5.0), 407 fewer cells, 350 fewer hold buffers, ``clk`` skew at SS
+89.3 ps (84.3). The port-register query with the global route's estimates::
+
+    database                          mean (ps)   worst off the mean (ps)          over 46.85 ps
+    fourth route, global route          432.5      49.1  u_ingress.beat_data[246]         73
+    fifth route, global route           425.1      54.8  u_ingress.beat_data[45]          37
+
+Half as many port registers are over, but the worst is 5.7 ps further out,
+so at global route the change does not yet show the port-register skew
+met. Detailed routing had started when this was written; it, the ECO and
+the sign-off have not run on this route.
