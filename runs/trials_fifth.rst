@@ -48,7 +48,7 @@ The placement estimates read the clock later than the extracted wires do
 same query, where the sign-off read 49.3 ps and 66 registers over with its
 own mean), so the counts at the clock tree stage do not predict the
 sign-off's; the worst register's distance from the mean fell by 47 ps. The
-change has not been through routing and the sign-off.
+change has not been through detailed routing and the sign-off.
 
 Fifth route through global routing
 ----------------------------------
