@@ -138,10 +138,11 @@ registers by buffers ahead of each gate's clock pin. A gate with at most 16
 registers behind it (the slot tracker's 128 mask gates, 4 registers each)
 drives them itself, without a tree, and a leaf buffer with a register more
 than 25 um away stands in the middle of its registers
-(:doc:`../runs/trials_fourth`). A buffer of an upper level that stands more
-than 20 um outside its sinks' bounding box moves to its middle, so that no
-level stays under the macro row far from the leaves that it feeds
-(:doc:`../runs/trials_fifth`). A signal launched on ``axi_clk`` is seen by ``clk`` flops
+(:doc:`../runs/trials_fourth`). Registers on data ports that still arrive
+too far from the clock's mean after routing are brought in by a faster or
+slower threshold-voltage flavour of the buffer above their branch, which
+needs no routing (the ECO stage; a move of upper-level buffers at the clock
+tree stage was tried and taken out again, :doc:`../runs/trials_fifth`). A signal launched on ``axi_clk`` is seen by ``clk`` flops
 for two cycles, so a counter clear crosses as a toggle and acts once.
 
 Each reset enters through a two-flop synchronizer in its own domain. All flops
@@ -373,6 +374,16 @@ route the resizer still chose none of them (:doc:`../runs/route_third`): its
 buffer pruning kept ``BUFx2_ASAP7_75t_R`` as the hold buffer. Hold repair now
 runs with the pruning off, and on the fourth route 3,009 of its 3,018 hold
 buffers at global route are delay cells (:doc:`../runs/route_fourth`).
+
+The last misses on the routed database are mended by threshold-voltage
+swaps, which keep every pin and wire where it was, since the kit's three
+flavours of a cell share one abstract: a hold miss gets slower flavours on
+its data path, a pin over the slew limit a faster driver, and a branch of
+port registers too far from the mean a faster or slower buffer above it.
+Each swap is kept only while setup, hold and the other cells' slack stay
+where the stage's rules put them (``flow/vt_swap.tcl``). A round of
+incremental repair and routing is also there, off by default, since one
+round took the router over 100 minutes on the fourth route.
 
 Sign-off
 --------

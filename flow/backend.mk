@@ -7,7 +7,8 @@ SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 8
 # A whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the file alone.
 SIGNOFF_RECORD ?= --record
-export ECO_ROUNDS ?= 2
+export ECO_ROUNDS ?= 0
+export ECO_VT_SWAPS ?= 1
 export ECO_ROUTE_KEPT ?= 1
 export ECO_ANTENNA_ROUNDS ?= 3
 export DROUTE_END_ITER ?= 40
@@ -59,8 +60,8 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/detail_route
 	$(call FLOW_STAGE,detail_route,6_2_route,$(ROUTE_THREADS))
 
 # Timing ECO on the routed database
-$(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) kept=$(ECO_ROUTE_KEPT) antenna=$(ECO_ANTENNA_ROUNDS) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
+$(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/vt_swap.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/vt_swap.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) vt=$(ECO_VT_SWAPS) kept=$(ECO_ROUTE_KEPT) antenna=$(ECO_ANTENNA_ROUNDS) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
 	$(call FLOW_STAGE,eco,6_3_eco,$(ROUTE_THREADS))

@@ -121,45 +121,6 @@ foreach net [$block getNets] {
 }
 puts $report "leaf buffers moved beside their registers: $leaf_moves"
 
-# Upper levels beside their sinks
-# The tree builder places an upper level's buffer at a point of its topology, and on the L-shaped
-# outline some of those points fall in or under the macro row. On the fourth route four level-4
-# buffers of the register tree stood at y = 49 to 54 um, under the macro row, with their leaves at
-# y = 111 to 145 um, up to 97.7 um away; a leaf fed so took 99.5 ps at SS against 24 to 36 ps for
-# the other stages, and its registers on the ret_data port paths arrived 49.3 ps after the mean,
-# over the 5% of the period that such registers may lie from it. A buffer that drives other clock
-# buffers and stands more than 20 um outside its sinks' bounding box moves to the middle of it,
-# which lengthens only the single wire that feeds it. Buffers that stand inside their sinks' box,
-# such as the roots, stay where they are.
-set level_moves 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set sink [$iterm getInst]
-        if {![string match BUF* [[$sink getMaster] getName]]} continue
-        lassign [$sink getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} continue
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set outside [expr {max(0, [lindex $xs 0] - $buffer_x, $buffer_x - [lindex $xs end]) + \
-        max(0, [lindex $ys 0] - $buffer_y, $buffer_y - [lindex $ys end])}]
-    if {$outside <= 20 * [$block getDbUnitsPerMicron]} continue
-    $buffer setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-    incr level_moves
-}
-puts $report "upper-level clock buffers moved beside their sinks: $level_moves"
-
 # Macro clock pins on the register tree
 # Each macro gets a buffer of its own beside its clock pins, fed from the node above the leaf that
 # clocks the nearest register of its wrapper. The macro is then clocked with its pin registers, and

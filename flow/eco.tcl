@@ -2,7 +2,10 @@
 # Each round extracts the routed wires, times both corners on them and stops when setup and hold
 # are met. Otherwise it repairs slew, capacitance, setup and hold on the extracted parasitics, lets
 # only new and changed cells move, destroys the wires of every net whose pins changed or moved,
-# and routes again incrementally. ECO_ROUNDS (2 by default) bounds the rounds.
+# and routes again incrementally. ECO_ROUNDS (0 by default) bounds the rounds: on the fourth route a
+# round of 69 changed cells took the router over 100 minutes without converging (runs/route_fourth).
+# Threshold-voltage swaps then mend port-register skew, slew and hold on the last extraction without
+# any routing (flow/vt_swap.tcl); ECO_VT_SWAPS=0 leaves them out.
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
 source $project_root/flow/port_buffers.tcl
@@ -11,7 +14,8 @@ source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_3_eco.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 0}]
+set vt_swaps [expr {![info exists ::env(ECO_VT_SWAPS)] || $::env(ECO_VT_SWAPS) ne "0"}]
 # DROUTE_END_ITER and ROUTE_KEEP_VIOLATIONS act as in the detailed routing stage. With the latter,
 # routing violations that the detailed routing stage kept are routed again here before the rounds,
 # and what remains after them is saved and left to sign-off to count.
@@ -222,9 +226,55 @@ while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     route_again "antenna round $antenna_rounds"
 }
 check_antennas -report_file $flow_build/reports/6_3_eco_antennas.rpt
-puts $report [clock_table "Clock trees after the ECO"]
+
+# Threshold-voltage swaps
+# On the extraction of the routed wires as they now stand: antenna rounds route again, and then the
+# wires are extracted once more. The port-register target is 2 ps inside sign-off's 5% of the
+# period, and each swap is judged again on the extracted wires as the design then stands.
+if {$vt_swaps} {
+    source $project_root/flow/vt_swap.tcl
+    if {$antenna_rounds > 0} {
+        extract_routed
+    }
+    set period [sta::time_sta_ui [get_property [get_clocks clk] period]]
+    set target [expr {0.05 * $period - 2.0}]
+    lassign [vt_mend_port_skew $target 4] swaps worst over registers
+    puts $report [format "port-register skew: %d clock buffers swapped; worst of %d port registers %.1f ps from the mean, %d over the %.1f ps target" \
+        $swaps $registers $worst $over $target]
+    lassign [vt_mend_slew] swaps left
+    puts $report [format "slew: %d drivers swapped, %d pins over the limit left" $swaps $left]
+    # The port buffers may change flavour too: a buffer stays a buffer of the same footprint.
+    with_port_buffers_free {lassign [vt_mend_hold 2.0 10.0] swaps left}
+    puts $report [format "hold: %d cells swapped, %d endpoints under the 2 ps margin left" $swaps $left]
+    puts $report [vt_mix_line]
+    flush $report
+}
 puts $report [design_table 6_3_eco]
-close $report
-puts [read [open $report_file]]
+flush $report
 connect_port_buffer_supplies
 save_stage 6_3_eco
+
+# Timing and clock trees of the saved database in a process of its own: after the hold swaps (49
+# kept on the fourth route, each tried by replace_cell and some put back) the session's own figures
+# were seen to go wrong (setup -512.5 ps at the slow corner, where a fresh session on the same
+# database and parasitics read +3.7 ps).
+set script $flow_build/6_3_eco_timing.tcl
+set file [open $script w]
+puts $file "source $project_root/flow/common.tcl"
+puts $file "source $project_root/tools/stage_report.tcl"
+puts $file "load_stage 6_3_eco"
+puts $file "source $project_root/flow/backend.sdc"
+puts $file "foreach corner {slow fast} { read_spef -corner \$corner $flow_build/6_3_eco.spef }"
+puts $file "puts \[slack_table {Saved database, timed afresh}\]"
+puts $file "puts \[clock_table {Clock trees after the ECO}\]"
+puts $file "report_check_types -max_slew -max_capacitance -violators"
+close $file
+set output [exec openroad -no_init -no_splash -exit $script 2>@ stderr]
+file delete $script
+foreach line [split $output \n] {
+    if {![regexp {^\[(INFO|WARNING) } $line]} {
+        puts $report $line
+    }
+}
+close $report
+puts [read [open $report_file]]
