@@ -40,7 +40,11 @@ proc vt_swap {inst vt} {
     if {$lib_cell eq ""} {
         error "vt_swap: no Liberty cell $target for [$inst getName]"
     }
-    replace_cell [sta::find_instance [$inst getName]] $lib_cell
+    set sta_inst [sta::find_instance [vt_sta_name [$inst getName]]]
+    if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+        error "vt_swap: the timer has no instance [$inst getName]"
+    }
+    replace_cell $sta_inst $lib_cell
 }
 
 # A standard cell that a swap may touch: not a macro, clock gate, tap or a cell that the flow holds
@@ -88,7 +92,7 @@ proc vt_cell_slack {inst min_max} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [$iterm isClocked]} continue
         if {![$iterm isOutputSignal] && !($register && [$iterm isInputSignal])} continue
-        set slack [vt_pin_slack [$iterm getName] $min_max]
+        set slack [vt_pin_slack [vt_sta_name [$iterm getName]] $min_max]
         if {$slack < $worst} {
             set worst $slack
         }
@@ -96,12 +100,18 @@ proc vt_cell_slack {inst min_max} {
     return $worst
 }
 
+# The timer's names are the database's without the backslashes before brackets: the database keeps
+# a Verilog escaped name's brackets escaped.
+proc vt_sta_name {db_name} {
+    return [string map {\\ ""} $db_name]
+}
+
 proc vt_inst_of_pin {pin_name} {
-    set slash [string last / $pin_name]
-    if {$slash < 0} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq "" || [$pin is_top_level_port]} {
         return NULL
     }
-    return [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    return [sta::sta_to_db_inst [$pin instance]]
 }
 
 # Worst setup and hold slack over every endpoint, from a fresh search: OpenSTA's cached worst slack
@@ -135,14 +145,14 @@ proc vt_port_registers {} {
         }
     }
     set registers {}
-    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
         if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
         if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isClocked]} {
-                dict set registers [$iterm getName] 1
+                dict set registers [vt_sta_name [$iterm getName]] 1
             }
         }
     }
@@ -152,6 +162,8 @@ proc vt_port_registers {} {
 # {clock {corner {clock pin name seconds}}}: the rising edge's latency at every register's clock
 # pin, midway between early and late, macros and clock gates aside
 proc vt_clock_latencies {} {
+    # The path iterators below are empty until timing has been updated.
+    sta::find_timing_cmd 0
     set found {}
     foreach pin [sta::all_registers -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]

@@ -77,3 +77,16 @@ Half as many port registers are over, but the worst is 5.7 ps further out,
 so at global route the change does not yet show the port-register skew
 met. Detailed routing had started when this was written; it, the ECO and
 the sign-off have not run on this route.
+
+Taken out again
+---------------
+
+Detailed routing of the fifth route was started and ended with the session
+before it finished, and it was not run again. At commit df57e26 the clock
+tree stage is back to the fourth route's (the same file as at dcebaad), for
+two reasons: at global route the move made the worst port register 5.7 ps
+worse, and the fourth route's own late branch sits under one buffer,
+``clkbuf_4_13__f_clk_regs``, whose port registers all arrive late, so that
+one faster flavour of that buffer brings them in without any routing (the
+ECO stage's threshold-voltage swaps, :doc:`eco_vt_swaps`). The fifth route's
+databases are not used for any figure.
