@@ -236,7 +236,8 @@ if {$vt_swaps} {
     if {$antenna_rounds > 0} {
         extract_routed
     }
-    set period [sta::time_sta_ui [get_property [get_clocks clk] period]]
+    # get_property gives the period in the SDC's unit (ps).
+    set period [get_property [get_clocks clk] period]
     set target [expr {0.05 * $period - 2.0}]
     lassign [vt_mend_port_skew $target 4] swaps worst over registers
     puts $report [format "port-register skew: %d clock buffers swapped; worst of %d port registers %.1f ps from the mean, %d over the %.1f ps target" \
