@@ -162,3 +162,14 @@ One row per run that decided something. Timing is the slow corner in
      - 0
      - n/a
      - 10,232 (cells, 54.1% of rows)
+   * - :doc:`eco_vt_swaps`
+     - the fourth route's databases through detailed routing; 145e326 ECO
+       stage with threshold-voltage swaps; f300f66 fill, GDS, ``make
+       signoff``
+     - whole sign-off: SIGNOFF PASS
+     - +0.004 (extracted)
+     - 0
+     - +0.00005 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,273 (cells)

@@ -230,3 +230,11 @@ queue registers; two slew pins 4 ps over at SS, both loads of
 did not change; and the port-register skew, which asks for the tree's upper
 levels beside their sinks. The ECO stage's timing round is too slow on a
 route of this size as it stands.
+
+Afterwards
+----------
+
+The three open items (hold at FF, the two slew pins and the port-register
+skew) were mended on this route's own routed database by the ECO stage's
+threshold-voltage swaps at commit 145e326, and ``make signoff`` at f300f66
+ended with SIGNOFF PASS: :doc:`eco_vt_swaps`.
