@@ -4,10 +4,13 @@ Fourth route, ECO stage with threshold-voltage swaps
 The fourth route's converged detailed route (:doc:`route_fourth`), taken
 again from its routed database through the ECO stage at commit 145e326,
 which adds threshold-voltage swaps after the timing rounds and turns those
-rounds off by default, then fill, GDS and the whole ``make signoff``. The
-same clean clone and build folder as the fourth route: synthesis to
-detailed routing are the fourth route's own databases, kept by their
-content keys. No wire was routed again.
+rounds off by default, with fill and GDS at the same commit; then the whole
+sign-off and the own checks by ``make signoff`` at commit f300f66, in the
+project's checkout with ``build/`` linked to the fourth route's build
+folder. That ``make`` found every stage from synthesis through the GDS up to
+date by its content key, so the committed files at f300f66 give these
+databases; synthesis to detailed routing are the fourth route's own. No
+wire was routed again.
 
 Why swaps
 ---------
@@ -105,7 +108,7 @@ the fourth route's own.
 Sign-off
 --------
 
-``make signoff`` at f300f66, 80 minutes for the sign-off command on 8 jobs
+``make signoff`` at f300f66, about 80 minutes for the sign-off command on 8 jobs
 (the port-register audit at SS is the longest part)::
 
     PASS  lock         2 of 2 items passed, 0 s
