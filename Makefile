@@ -34,17 +34,20 @@ signoff-function: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # CI's flow through global placement, in a folder of its own, placed without the timing and
-# routability passes; then the early sign-off of that database
+# routability passes; then the flow's checks and the early sign-off of that database, side by side
 CI_FLOW_BUILD = build/ci
 signoff-early: $(SIGNOFF_VIEWS)
-	$(MAKE) --no-print-directory flow-ci FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_QUICK_PLACE=1
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_BUILD)/4_1_global_place.odb --out build/signoff/early
+	$(MAKE) --no-print-directory flow-ci ci-early FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_QUICK_PLACE=1
+
+ci-early: $(FLOW_BUILD)/4_1_global_place.odb $(SIGNOFF_VIEWS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global_place.odb -j 4 --out build/signoff/early
 
 # CI
-# The function checks and the flow run side by side, then the early sign-off of the placed database.
+# The function checks and the flow run side by side; once the flow has placed the design, its checks
+# and the early sign-off share make's job slots.
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory vt-share-case ir-scaled-case floorplan-check-cases
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-function signoff-early
+	$(MAKE) --no-print-directory -j 6 --output-sync=target signoff-function signoff-early
 
-.PHONY: help signoff-function signoff-early ci
+.PHONY: help signoff-function signoff-early ci-early ci

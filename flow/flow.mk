@@ -43,7 +43,7 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place place-timing flow-ci floorplan-check floorplan-check-cases flow-clean FORCE
+.PHONY: synth floorplan pdn place place-timing flow-ci $(CI_CHECKS) floorplan-check floorplan-check-cases flow-clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
@@ -110,17 +110,25 @@ place-timing: $(FLOW_BUILD)/4_place.odb
 	done
 
 # CI: through global placement, then the checks
-# The flow's SDC with the placement, macro and supply checks, then each mode's SDC on its own.
-# The three mode checks run side by side, one thread each.
-flow-ci: $(FLOW_BUILD)/4_1_global_place.odb
+# The flow's SDC with the placement, macro and supply checks, each mode's SDC on its own (the three
+# side by side, one thread each) and the floorplan check. They read the same database and run side
+# by side under make -j.
+CI_CHECKS = ci-check-flow ci-check-modes ci-floorplan-check
+flow-ci: $(CI_CHECKS)
+
+ci-check-flow: $(FLOW_BUILD)/4_1_global_place.odb
 	$(call FLOW_STAGE,ci_check,ci_check)
-	@status=0; for mode in $(FLOW_MODES); do \
+
+ci-check-modes: $(FLOW_BUILD)/4_1_global_place.odb
+	@mkdir -p $(FLOW_LOGS); status=0; for mode in $(FLOW_MODES); do \
 	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	    openroad -no_init -no_splash -threads 1 -exit flow/ci_check.tcl > $(FLOW_LOGS)/ci_check_$$mode.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	cat $(foreach mode,$(FLOW_MODES),$(FLOW_LOGS)/ci_check_$(mode).log) | grep -E "^(FAIL|note|[a-z_]+\.sdc:)"; \
 	exit $$status
+
+ci-floorplan-check: $(FLOW_BUILD)/4_1_global_place.odb
 	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(abspath $(FLOW_BUILD))/4_1_global_place.odb
 
 # Floorplan and scan targets
