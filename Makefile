@@ -40,7 +40,7 @@ signoff-early: $(SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory flow-ci ci-early FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_QUICK_PLACE=1
 
 ci-early: $(FLOW_BUILD)/4_1_global_place.odb $(SIGNOFF_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global_place.odb -j 4 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global_place.odb --out build/signoff/early
 
 # CI
 # The function checks and the flow run side by side; once the flow has placed the design, its checks
