@@ -46,6 +46,19 @@ proc extract_routed {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::flow_build/6_3_eco.spef
     }
+    read_constraints
+}
+
+# Port budgets count from a reference register that at_mean_arrival chooses, when the SDC is read,
+# as the one nearest the mean clock arrival. The sign-off reads its parasitics first and the SDC
+# after them. Read before the extraction, on the fourth route the SDC chose the clock pin of
+# g_lane[0].u_lane.b_base[0][0] for clk, where it chooses u_ingress.g_bank[0].g_entry[5].data[65]
+# after it (the sign-off, with only FF loaded, chose u_ingress.g_bank[1].g_entry[1].data[123]), and
+# this stage read the hold slack of scan_in[12] into a scan input at FF as +2.42 ps, over its 2 ps
+# margin, where it reads +0.02 ps with the SDC read after the parasitics and the sign-off read
+# +0.05 ps (runs/eco_reference). So the SDC is read again after every extraction.
+proc read_constraints {} {
+    uplevel #0 [list source $::project_root/flow/backend.sdc]
 }
 
 # {name {master x y}} of every placed standard cell
@@ -264,8 +277,8 @@ set file [open $script w]
 puts $file "source $project_root/flow/common.tcl"
 puts $file "source $project_root/tools/stage_report.tcl"
 puts $file "load_stage 6_3_eco"
-puts $file "source $project_root/flow/backend.sdc"
 puts $file "foreach corner {slow fast} { read_spef -corner \$corner $flow_build/6_3_eco.spef }"
+puts $file "source $project_root/flow/backend.sdc"
 puts $file "puts \[slack_table {Saved database, timed afresh}\]"
 puts $file "puts \[clock_table {Clock trees after the ECO}\]"
 puts $file "report_check_types -max_slew -max_capacitance -violators"

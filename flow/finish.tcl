@@ -3,7 +3,6 @@ source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
 source $project_root/flow/port_buffers.tcl
 load_stage 6_3_eco
-source $project_root/flow/backend.sdc
 set report_file $flow_build/reports/6_final.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -38,6 +37,9 @@ write_spef $flow_build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/6_final.spef
 }
+# The SDC comes after the parasitics, as in the sign-off, so that the port budgets' reference
+# registers are chosen on the extracted clock trees (flow/eco.tcl, read_constraints).
+source $project_root/flow/backend.sdc
 
 puts $report [slack_table "Routed, extracted, flow constraints"]
 puts $report [clock_table "Clock trees, routed and extracted"]
