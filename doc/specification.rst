@@ -381,7 +381,12 @@ flavours of a cell share one abstract: a hold miss gets slower flavours on
 its data path, a pin over the slew limit a faster driver, and a branch of
 port registers too far from the mean a faster or slower buffer above it.
 Each swap is kept only while setup, hold and the other cells' slack stay
-where the stage's rules put them (``flow/vt_swap.tcl``). A round of
+where the stage's rules put them (``flow/vt_swap.tcl``). Port budgets count
+from the register nearest the mean clock arrival, which the SDC chooses
+when it is read, so the ECO and finish stages read the SDC again after each
+extraction, as the sign-off does; read before it, the choice fell on another
+register and the ECO stage misread a hold path at FF by 2.4 ps
+(:doc:`../runs/eco_reference`). A round of
 incremental repair and routing is also there, off by default, since one
 round took the router over 100 minutes on the fourth route.
 

@@ -158,7 +158,9 @@ Thin margins, written down plainly: the hold at FF is met by 0.054 ps, on
 on ``clk`` by 1.3 to 2.2 ps, and ``u_axi_regs.write_data[8]`` by 1.9 ps; the ECO stage's own timing had this endpoint
 over its 2 ps margin, since its session loads both corners and the port
 budgets then count from another reference register than the sign-off's one
-corner a session. Setup at SS is met by 3.7 ps and the port-register skew
+corner a session. (That reason was wrong: the stage read the SDC before the
+extraction, and the reference register was chosen on clock arrivals without
+wires; see :doc:`eco_reference`, which mends it.) Setup at SS is met by 3.7 ps and the port-register skew
 by 2.2 ps.
 
 .. image:: img/fourth_route_vt.png

@@ -173,3 +173,14 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,273 (cells)
+   * - :doc:`eco_reference`
+     - the fourth route's databases through detailed routing; 7d9bd96 ECO
+       stage reading the SDC after the parasitics, fill, GDS, ``make
+       signoff``
+     - whole sign-off: SIGNOFF PASS
+     - +0.004 (extracted)
+     - 0
+     - +0.0019 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,273 (cells)

@@ -9,7 +9,7 @@ bismite_tdr,core_area_um2,26238.6
 bismite_tdr,die_area_um2,26946
 bismite_tdr,excepted_endpoints,2392
 bismite_tdr,exceptions,6
-bismite_tdr,hold_slack_ns,5.4e-05
+bismite_tdr,hold_slack_ns,0.001926
 bismite_tdr,max_delays_ns,0.937
 bismite_tdr,period_ns,0.937
 bismite_tdr,power_mw,60.0615
