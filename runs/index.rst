@@ -184,3 +184,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,273 (cells)
+   * - :doc:`rebuild_empty`
+     - 029023b, brought forward to 1ac9d7c during detailed routing; an empty
+       build folder
+     - detailed routing (under way)
+     - -0.0024 (global route, equal to the signed-off build's)
+     - -0.0024
+     - +0.0050 (FF, global route)
+     - 0
+     - n/a
+     - 10,273 (cells)

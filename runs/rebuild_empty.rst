@@ -1,0 +1,68 @@
+Rebuild from an empty build folder
+==================================
+
+``make signoff`` in a clean clone of commit 029023b, outside the project's
+checkout, with ``build/`` linked to an empty folder, started at the
+beginning of a session and run beside other work (CI runs, the ECO stage
+and sign-off of :doc:`eco_reference`). During its detailed routing the
+clone was brought forward to 1ac9d7c, so that its later
+stages (ECO, fill, GDS, sign-off) run that commit's files. The stages
+through detailed routing have equal content keys at both commits: no file
+that they read changed between them.
+
+Each stage's database was compared with the signed-off build folder's
+(``cmp``), and where the files differed, with DEF written from both and the
+stage's log and reports, times and memory aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - against the signed-off build
+   * - synthesis (``1_synth.v``)
+     - 18:43
+     - equal byte for byte
+   * - floorplan, grid
+     - 18:46
+     - equal byte for byte
+   * - global placement, detailed placement, scan stitching
+     - 19:14
+     - equal byte for byte
+   * - clock tree (``5_1_cts_tree.odb``)
+     - 19:23
+     - the files differ; their DEFs are equal byte for byte
+   * - clock tree stage (``5_cts.odb``)
+     - 19:48
+     - the files differ; their DEFs differ in two lines, the nets
+       ``_000056_`` and ``net8674`` listing the same pins in another
+       order; log (7,684 lines), timing and clock reports equal
+   * - global routing (``6_1_global_route.odb``)
+     - 20:30
+     - the files differ; log (812 lines) and the stage report equal,
+       slack to 0.1 ps: setup at SS -2.4 ps, hold at FF +5.0 ps after
+       repair
+   * - detailed routing
+     - DR_FINISHED
+     - DR_OUTCOME
+
+Detailed routing diverged in its first pass, on 14 threads as in the
+signed-off run::
+
+    rebuild                                   signed-off run
+    Completing 30% with 6912 violations.      Completing 30% with 6831 violations.
+    Completing 100% with 23073 violations.    Completing 100% with 22990 violations.
+    Number of violations = 31076.             Number of violations = 31070.
+
+Where the difference comes from was not found. The odb files of the clock
+tree differ while the DEFs written from them do not, so the databases
+differ in something that DEF does not show (an order of objects inside the
+database, for instance); the router may read such an order, or order its
+own work by thread timing. Neither was tested: one more detailed routing
+takes about three hours.
+
+So a rebuild from the committed files gives the signed-off databases
+through scan stitching, and the same netlist, placement and timing through
+global routing, but not the same wires: the routed, ECO and final
+databases of a rebuild are another layout, whose sign-off is its own
+result. REBUILD_SIGNOFF
