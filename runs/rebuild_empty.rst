@@ -43,8 +43,8 @@ stage's log and reports, times and memory aside.
        slack to 0.1 ps: setup at SS -2.4 ps, hold at FF +5.0 ps after
        repair
    * - detailed routing
-     - DR_FINISHED
-     - DR_OUTCOME
+     - started 20:30, under way when this was written
+     - diverged in the first pass (below)
 
 Detailed routing diverged in its first pass, on 14 threads as in the
 signed-off run::
@@ -65,4 +65,4 @@ So a rebuild from the committed files gives the signed-off databases
 through scan stitching, and the same netlist, placement and timing through
 global routing, but not the same wires: the routed, ECO and final
 databases of a rebuild are another layout, whose sign-off is its own
-result. REBUILD_SIGNOFF
+result; none has been run on it yet.
