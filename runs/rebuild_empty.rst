@@ -54,12 +54,20 @@ signed-off run::
     Completing 100% with 23073 violations.    Completing 100% with 22990 violations.
     Number of violations = 31076.             Number of violations = 31070.
 
-Where the difference comes from was not found. The odb files of the clock
-tree differ while the DEFs written from them do not, so the databases
-differ in something that DEF does not show (an order of objects inside the
-database, for instance); the router may read such an order, or order its
-own work by thread timing. Neither was tested: one more detailed routing
-takes about three hours.
+A dump of both global routing databases in their own order (every
+instance with its master, orientation and place; every net with its pins;
+every route guide) holds the same lines once sorted, apart from the order
+of the pins on four nets (``VDD``, ``VSS``, ``_000056_`` and ``net8674``).
+In the databases' own order, 20 instance lines and 400 guide lines stand
+elsewhere: the same cells, with the same names, fill other slots of the
+database (odb reuses the slots of deleted instances), so the timing repair
+of the clock tree stage deleted and added its buffers in another sequence
+and ended with the same netlist. The DEFs of ``5_1_cts_tree.odb``, before
+that repair, are equal, and so are all earlier stages' files. The router
+reads the database in its own order, and the first difference in its log
+comes a third into its first pass. Whether that order alone makes the
+router diverge, or the router also orders its work by thread timing, was
+not tested: one more detailed routing takes about three hours.
 
 So a rebuild from the committed files gives the signed-off databases
 through scan stitching, and the same netlist, placement and timing through
