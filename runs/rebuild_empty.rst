@@ -74,3 +74,7 @@ through scan stitching, and the same netlist, placement and timing through
 global routing, but not the same wires: the routed, ECO and final
 databases of a rebuild are another layout, whose sign-off is its own
 result; none has been run on it yet.
+
+No layout picture goes with this record: the run had streamed no GDS when
+it was written, and its placement through global routing is the signed-off
+one, pictured in :doc:`eco_reference`.
