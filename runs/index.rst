@@ -187,7 +187,8 @@ One row per run that decided something. Timing is the slow corner in
    * - :doc:`rebuild_empty`
      - 029023b, brought forward to 1ac9d7c during detailed routing; an empty
        build folder
-     - detailed routing (under way)
+     - detailed routing, 0 violations (another routing than the signed-off
+       one); ECO stage under way
      - -0.0024 (global route, equal to the signed-off build's)
      - -0.0024
      - +0.0050 (FF, global route)

@@ -43,8 +43,9 @@ stage's log and reports, times and memory aside.
        slack to 0.1 ps: setup at SS -2.4 ps, hold at FF +5.0 ps after
        repair
    * - detailed routing
-     - started 20:30, under way when this was written
-     - diverged in the first pass (below)
+     - 23:51
+     - diverged in the first pass (below); converged to 0 violations, as
+       the signed-off run did, with other wires
 
 Detailed routing diverged in its first pass, on 14 threads as in the
 signed-off run::
@@ -53,6 +54,17 @@ signed-off run::
     Completing 30% with 6912 violations.      Completing 30% with 6831 violations.
     Completing 100% with 23073 violations.    Completing 100% with 22990 violations.
     Number of violations = 31076.             Number of violations = 31070.
+
+It converged in as many passes, in 3 h 12 min on 14 threads (beside the
+sign-off of :doc:`eco_reference` for its first hour), peak 28.4 GB::
+
+    pass          0       1       2     3    4   5   6   7
+    rebuild  31,076   6,408   5,501   334   24   6   6   0
+    signed   31,070   6,445   5,544   334   40  12  12   0
+
+    rebuild: Total wire length = 532617 um.  Total number of vias = 821793.
+    signed:  Total wire length = 532787 um.  Total number of vias = 821454.
+    detailed route: 0 violations after at most 40 iterations
 
 A dump of both global routing databases in their own order (every
 instance with its master, orientation and place; every net with its pins;
