@@ -187,8 +187,9 @@ One row per run that decided something. Timing is the slow corner in
    * - :doc:`rebuild_empty`
      - 029023b, brought forward to 1ac9d7c during detailed routing; an empty
        build folder
-     - detailed routing, 0 violations (another routing than the signed-off
-       one); ECO stage under way
+     - ECO stage (flow's timing: setup +0.0047 at SS, hold +0.0020 at FF);
+       detailed routing 0 violations, another routing than the signed-off
+       one; sign-off not ended
      - -0.0024 (global route, equal to the signed-off build's)
      - -0.0024
      - +0.0050 (FF, global route)

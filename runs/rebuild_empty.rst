@@ -81,6 +81,25 @@ comes a third into its first pass. Whether that order alone makes the
 router diverge, or the router also orders its work by thread timing, was
 not tested: one more detailed routing takes about three hours.
 
+The ECO stage then ran with 1ac9d7c's files (the same as 7d9bd96's) on
+the rebuild's routing, from its ``build/flow/reports/6_3_eco.rpt``::
+
+    Routed and extracted, round 0
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow              4.7          0.0          6.7          0.0
+    fast            223.6          0.0         -1.9         -2.5
+    pins over the slew limit 2, over the capacitance limit 0
+    port-register skew: 2 clock buffers swapped; worst of 1749 port registers 40.6 ps from the mean, 0 over the 44.9 ps target
+    slew: 1 drivers swapped, 0 pins over the limit left
+    hold: 11 cells swapped, 0 endpoints under the 2 ps margin left
+    Saved database, timed afresh
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow              4.7          0.0          6.4          0.0
+    fast            223.8          0.0          2.0          0.0
+
+These are the flow's own figures, not the sign-off's. The run went on to
+fill, GDS and the sign-off, which had not ended when this was written.
+
 So a rebuild from the committed files gives the signed-off databases
 through scan stitching, and the same netlist, placement and timing through
 global routing, but not the same wires: the routed, ECO and final
