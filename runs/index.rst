@@ -189,10 +189,19 @@ One row per run that decided something. Timing is the slow corner in
        build folder
      - ECO stage (flow's timing: setup +0.0047 at SS, hold +0.0020 at FF);
        detailed routing 0 violations, another routing than the signed-off
-       one; sign-off not ended
+       one; its sign-off result lost with the machine
      - -0.0024 (global route, equal to the signed-off build's)
      - -0.0024
      - +0.0050 (FF, global route)
      - 0
      - n/a
      - 10,273 (cells)
+   * - :doc:`rebuild_second`
+     - 81b272c; an empty build folder on a new machine
+     - running
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

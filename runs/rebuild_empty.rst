@@ -98,13 +98,17 @@ the rebuild's routing, from its ``build/flow/reports/6_3_eco.rpt``::
     fast            223.8          0.0          2.0          0.0
 
 These are the flow's own figures, not the sign-off's. The run went on to
-fill, GDS and the sign-off, which had not ended when this was written.
+fill, GDS and the sign-off. The machine was then replaced, and its build
+folders went with it before the sign-off's report was read: this
+rebuild's sign-off result is not known, and its layout no longer exists.
+A second rebuild from an empty build folder is recorded in
+:doc:`rebuild_second`.
 
 So a rebuild from the committed files gives the signed-off databases
 through scan stitching, and the same netlist, placement and timing through
 global routing, but not the same wires: the routed, ECO and final
 databases of a rebuild are another layout, whose sign-off is its own
-result; none has been run on it yet.
+result; this rebuild's was not read (above).
 
 No layout picture goes with this record: the run had streamed no GDS when
 it was written, and its placement through global routing is the signed-off
