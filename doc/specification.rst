@@ -378,8 +378,12 @@ buffers at global route are delay cells (:doc:`../runs/route_fourth`).
 The last misses on the routed database are mended by threshold-voltage
 swaps, which keep every pin and wire where it was, since the kit's three
 flavours of a cell share one abstract: a hold miss gets slower flavours on
-its data path, a pin over the slew limit a faster driver, and a branch of
-port registers too far from the mean a faster or slower buffer above it.
+its data path, a setup miss faster ones on its worst path (the swap that
+gains most first, R to L before L to SL), a pin over the slew limit a faster
+driver, and a branch of port registers too far from the mean a faster or
+slower buffer above it. The setup swaps came in with the second rebuild from
+an empty build folder, whose routing left one endpoint 2.3 ps short at SS
+(:doc:`../runs/rebuild_second`).
 Each swap is kept only while setup, hold and the other cells' slack stay
 where the stage's rules put them (``flow/vt_swap.tcl``). Port budgets count
 from the register nearest the mean clock arrival, which the SDC chooses

@@ -4,7 +4,7 @@
 # only new and changed cells move, destroys the wires of every net whose pins changed or moved,
 # and routes again incrementally. ECO_ROUNDS (0 by default) bounds the rounds: on the fourth route a
 # round of 69 changed cells took the router over 100 minutes without converging (runs/route_fourth).
-# Threshold-voltage swaps then mend port-register skew, slew and hold on the last extraction without
+# Threshold-voltage swaps then mend port-register skew, slew, setup and hold on the last extraction without
 # any routing (flow/vt_swap.tcl); ECO_VT_SWAPS=0 leaves them out.
 source [file dirname [info script]]/common.tcl
 source $project_root/tools/stage_report.tcl
@@ -257,6 +257,12 @@ if {$vt_swaps} {
         $swaps $registers $worst $over $target]
     lassign [vt_mend_slew] swaps left
     puts $report [format "slew: %d drivers swapped, %d pins over the limit left" $swaps $left]
+    # Setup before hold: the hold swaps keep 10 ps of setup through every cell that they slow.
+    lassign [vt_mend_setup 2.0 2.0] swaps left kept
+    puts $report [format "setup: %d cells swapped, %d endpoints under the 2 ps margin left" $swaps $left]
+    foreach {name from to gain} $kept {
+        puts $report [format "setup swap: %s %s to %s, %+.1f ps at its endpoint" $name $from $to $gain]
+    }
     # The port buffers may change flavour too: a buffer stays a buffer of the same footprint.
     with_port_buffers_free {lassign [vt_mend_hold 2.0 10.0] swaps left}
     puts $report [format "hold: %d cells swapped, %d endpoints under the 2 ps margin left" $swaps $left]

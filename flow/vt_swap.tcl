@@ -10,6 +10,8 @@
 #     or met;
 #   - slew: the driver of a pin over the slew limit, a register too, one flavour faster, kept only
 #     while hold through the driver stays met;
+#   - setup: an endpoint under the margin at either corner gets faster flavours on its worst data
+#     path, the swap that gains most first, kept only while hold through the cell stays met;
 #   - hold: an endpoint under the margin at either corner gets slower flavours on its data path,
 #     nearest the endpoint first, the launching register last, each kept only while setup through
 #     the cell stays at or above a floor.
@@ -358,6 +360,65 @@ proc vt_mend_hold {margin_ps setup_floor_ps} {
         }
     }
     return [list $swaps $left]
+}
+
+# Setup: an endpoint under margin_ps at either corner gets faster flavours on its worst data path,
+# one cell at a time: each cell of the path as it then stands, the launching register too, is tried
+# one flavour faster and put back, and the swap that gains the endpoint most is kept, provided hold
+# through the cell stays at or above a floor (or where it was, if below the floor already). Swaps
+# from R to L are tried before any from L to SL, so that the SLVT share grows no more than it
+# must. Returns {swaps endpoints_left {cell from to gain_ps ...}}.
+proc vt_mend_setup {margin_ps hold_floor_ps} {
+    set swaps 0
+    set kept {}
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
+    }
+    set left 0
+    foreach endpoint $endpoints {
+        foreach target {L SL} {
+            while {[vt_pin_slack $endpoint max] < $margin_ps} {
+                set path_end [lindex [find_timing_paths -to [sta::find_pin $endpoint] -path_delay max \
+                                          -group_path_count 1 -endpoint_path_count 1] 0]
+                if {$path_end eq ""} break
+                # The path's cells, the endpoint's register aside, up to the launching register
+                set cells {}
+                foreach pin [lrange [[$path_end path] pins] 1 end] {
+                    set inst [vt_inst_of_pin [get_full_name $pin]]
+                    if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+                    lappend cells $inst
+                    if {[[$inst getMaster] isSequential]} break
+                }
+                set before [vt_pin_slack $endpoint max]
+                set best NULL
+                set best_gain 0.0
+                foreach inst $cells {
+                    if {![vt_swappable $inst]} continue
+                    set vt [vt_flavour [[$inst getMaster] getName]]
+                    if {[vt_next $vt -1] ne $target} continue
+                    set hold_before [vt_cell_slack $inst min]
+                    vt_swap $inst $target
+                    set gain [expr {[vt_pin_slack $endpoint max] - $before}]
+                    set hold_ok [expr {[vt_cell_slack $inst min] >= min($hold_floor_ps, $hold_before)}]
+                    vt_swap $inst $vt
+                    if {$hold_ok && $gain > $best_gain} {
+                        set best $inst
+                        set best_gain $gain
+                    }
+                }
+                if {$best eq "NULL"} break
+                lappend kept [$best getName] [vt_flavour [[$best getMaster] getName]] $target $best_gain
+                vt_swap $best $target
+                incr swaps
+            }
+        }
+        if {[vt_pin_slack $endpoint max] < $margin_ps} {
+            incr left
+        }
+    }
+    return [list $swaps $left $kept]
 }
 
 # Pins over the slew limit, from OpenSTA's own report
