@@ -197,11 +197,13 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - 10,273 (cells)
    * - :doc:`rebuild_second`
-     - 81b272c; an empty build folder on a new machine
-     - running
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 81b272c from an empty build folder on a new machine; ECO stage with
+       setup swaps, fill, GDS and ``make signoff`` at ce2c0cd
+     - whole sign-off: SIGNOFF FAIL at 81b272c (setup -0.0023 at SS, one
+       endpoint), SIGNOFF PASS at ce2c0cd
+     - +0.0083 (extracted)
+     - 0
+     - +0.0022 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,273 (cells)
