@@ -96,6 +96,32 @@ which the clock tree stage's timing repair deleted and added cells
 run's could not be compared with them. One pass on one database is the
 whole of this test: the later passes were not repeated.
 
+Where the databases part
+------------------------
+
+A third build from an empty folder, in a clean clone of c206083 (below),
+gave synthesis, floorplan, grid, placement and stitching databases equal
+byte for byte to this run's, a clock tree report equal line for line, and
+a ``5_cts.odb`` that holds the same cells and nets in another order: a dump
+of every instance (name, master, orientation, place) and every net with its
+pins, in the database's own order, differs in 5 instance lines and 8 net
+lines, and once sorted only in the order of the pins on three nets
+(``VDD``, ``VSS`` and ``net8674``). The cells out of place are buffers that the clock tree stage's timing repair
+added (``rebuffer8656`` to ``rebuffer8672``), which fill other slots of the
+database.
+
+To see whether threads cause it, the clock tree stage was run twice more
+on a copy of this run's ``4_2_stitch.odb``, each on one thread, side by
+side: the two databases differ too (3 instance and 6 net lines, the same
+buffers),
+and their clock tree report equals the eight-thread one. So the stage's
+repair leaves the database in an order that changes from run to run
+whatever the thread count, with the same netlist, places and timing; the
+router reads that order, and repeats itself only on one database. A step
+that writes the database in a fixed order after the clock tree stage
+(sorted instances, nets and pins, read back into a fresh database) might
+make rebuilds repeat; it has not been written or tried.
+
 ECO stage and the first sign-off
 --------------------------------
 
