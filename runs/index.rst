@@ -207,3 +207,12 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,273 (cells)
+   * - :doc:`rebuild_second` (third build)
+     - c206083 in a clean clone, from an empty build folder
+     - whole sign-off: SIGNOFF PASS
+     - +0.0070 (extracted)
+     - 0
+     - +0.0020 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,273 (cells)

@@ -259,3 +259,41 @@ The picture is this layout, M2 to M9 from the streamed GDS
 
 This layout is the project's signed-off layout from ce2c0cd on. Like the
 one before it, it stands only in the build folder that made it.
+
+Third build from an empty folder
+--------------------------------
+
+``make signoff`` in a clean clone of c206083 (the files of ce2c0cd; the
+commit after it changed records only), under ``/work``, with ``build/``
+linked to an empty folder, from 03:12 to 05:35 UTC: 2 h 23 min, beside the
+two one-thread clock tree runs above for its first hour. Through scan
+stitching its databases equal this run's byte for byte; from the clock
+tree stage on they hold another order (above), and its routing is a fourth
+set of wires::
+
+    Number of violations = 31389.   (first pass; this run 31,300)
+    pass          0       1       2     3    4   5   6   7
+    third    31,389   6,480   5,530   256   59   8   8   0
+    Total wire length = 532717 um.  Total number of vias = 821249.
+    detailed route: 1 h 4 min on 14 threads, peak 28.9 GB
+
+Its ECO stage needed no setup swap (setup +7.0 ps at SS before the swaps)
+and swapped ten cells for hold; the sign-off passed::
+
+    SIGNOFF PASS bismite_tdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan flush: PASS
+    floorplan check: 0 failures
+    PASS vt_share: SLVT 13.4% of 63838 cells (limit 25%); L 34.5%, R 52.1%, SL 13.4%
+    PASS ir_scaled: VDD 1.337% at the workload's power, 1.671% at 1.25 times (limit 3.0%)
+    PASS ir_scaled: VSS 1.334% at the workload's power, 1.668% at 1.25 times (limit 3.0%)
+    X-RESET PASS 385 cycles checked, 4 quads, 2 writes and 7 reads
+
+Setup +7.0 ps at SS (TT +157.8, FF +223.4; ``scan_shift`` +90.0 at SS),
+hold +2.0 ps at FF (SS +5.4, TT +7.5), port registers 40.3 ps from the mean,
+worst slew 0.3182 ns at SS, clock pin slew at TT 47.7 ps, clock skew 71.6
+ps, power 60.07 mW, IR drop 1.337%. So a build from an empty folder at one
+commit, with nothing carried over, has now reached SIGNOFF PASS; its
+layout is another than the one above, and its figures are its own. Its
+build folder is a second signed-off layout on the same machine; the
+README's figures stay those of the run above.
+
