@@ -11,8 +11,19 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_KEYS = $(FLOW_BUILD)/keys
 FLOW_SCRIPTS = flow/common.tcl flow/targets.tcl flow/scan_swap.tcl
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
-OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-OPENROAD_RUN_THREADS = openroad -no_init -no_splash -threads $(1) -exit
+# Fixed addresses
+# With address-space layout randomization on, the clock tree stage's repair left its database in an
+# order of its own on every run, on one thread as on eight (the same cells, places and timing), and
+# the router, which reads that order, then drew wires of its own (runs/rebuild_second.rst). Two clock
+# tree stages run with the addresses fixed (setarch -R) on one stitched database wrote databases equal
+# byte for byte (runs/fixed_addresses.rst). Each OpenROAD stage runs so. Where the kernel refuses it,
+# the flow goes on without and says so, and its databases may then differ in order from run to run.
+FLOW_FIXED_ADDRESSES := $(shell setarch -R true 2>/dev/null && echo setarch -R)
+ifeq ($(FLOW_FIXED_ADDRESSES),)
+$(warning flow: setarch -R is refused here; OpenROAD stages run with randomized addresses, and a rebuild may not repeat)
+endif
+OPENROAD_RUN = $(FLOW_FIXED_ADDRESSES) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_RUN_THREADS = $(FLOW_FIXED_ADDRESSES) openroad -no_init -no_splash -threads $(1) -exit
 FLOW_MODES = func scan_shift scan_capture
 
 # Sources
