@@ -11,19 +11,14 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_KEYS = $(FLOW_BUILD)/keys
 FLOW_SCRIPTS = flow/common.tcl flow/targets.tcl flow/scan_swap.tcl
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
-# Fixed addresses
-# With address-space layout randomization on, the clock tree stage's repair left its database in an
-# order of its own on every run, on one thread as on eight (the same cells, places and timing), and
-# the router, which reads that order, then drew wires of its own (runs/rebuild_second.rst). Two clock
-# tree stages run with the addresses fixed (setarch -R) on one stitched database wrote databases equal
-# byte for byte (runs/fixed_addresses.rst). Each OpenROAD stage runs so. Where the kernel refuses it,
-# the flow goes on without and says so, and its databases may then differ in order from run to run.
-FLOW_FIXED_ADDRESSES := $(shell setarch -R true 2>/dev/null && echo setarch -R)
-ifeq ($(FLOW_FIXED_ADDRESSES),)
-$(warning flow: setarch -R is refused here; OpenROAD stages run with randomized addresses, and a rebuild may not repeat)
-endif
-OPENROAD_RUN = $(FLOW_FIXED_ADDRESSES) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-OPENROAD_RUN_THREADS = $(FLOW_FIXED_ADDRESSES) openroad -no_init -no_splash -threads $(1) -exit
+# Fixed addresses and environment
+# Each OpenROAD run goes through flow/openroad_fixed.sh, which turns address-space layout
+# randomization off and gives OpenROAD only the variables that the project's scripts read, so that
+# the clock tree stage's database, whose order followed the addresses, comes out the same on every
+# run (runs/fixed_addresses.rst). Stages get the build folder relative to the checkout, for the same
+# reason: its name moved the order too.
+OPENROAD_RUN = flow/openroad_fixed.sh -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_RUN_THREADS = flow/openroad_fixed.sh -no_init -no_splash -threads $(1) -exit
 FLOW_MODES = func scan_shift scan_capture
 
 # Sources
@@ -85,7 +80,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_KEYS)/synth
 
 # Our own stages
 # Each saves its database under $(FLOW_BUILD) and its log under $(FLOW_LOGS).
-FLOW_STAGE = @set -o pipefail; mkdir -p $(FLOW_LOGS) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
+FLOW_STAGE = @set -o pipefail; mkdir -p $(FLOW_LOGS) && FLOW_BUILD=$(FLOW_BUILD) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
 	FLOW_QUICK_PLACE=$(FLOW_QUICK_PLACE) \
 	$(call OPENROAD_RUN_THREADS,$(or $(3),$(FLOW_THREADS))) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
 
@@ -133,7 +128,7 @@ ci-check-flow: $(FLOW_BUILD)/4_1_global_place.odb
 ci-check-modes: $(FLOW_BUILD)/4_1_global_place.odb
 	@mkdir -p $(FLOW_LOGS); status=0; for mode in $(FLOW_MODES); do \
 	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	    openroad -no_init -no_splash -threads 1 -exit flow/ci_check.tcl > $(FLOW_LOGS)/ci_check_$$mode.log 2>&1 & \
+	    flow/openroad_fixed.sh -no_init -no_splash -threads 1 -exit flow/ci_check.tcl > $(FLOW_LOGS)/ci_check_$$mode.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	cat $(foreach mode,$(FLOW_MODES),$(FLOW_LOGS)/ci_check_$(mode).log) | grep -E "^(FAIL|note|[a-z_]+\.sdc:)"; \
