@@ -1,5 +1,6 @@
 #!/bin/bash
-# OpenROAD with fixed addresses and a fixed environment, so that a stage repeats byte for byte.
+# OpenROAD with fixed addresses and a fixed environment, so that a stage's database order depends
+# on less than it did.
 #
 # OpenROAD keeps some of its sets in the order of memory addresses, and the clock tree stage's
 # database took that order: with the kernel's address-space layout randomization on it came out in
@@ -9,6 +10,10 @@
 # (runs/fixed_addresses.rst). So each stage runs with the randomization off, in an environment that
 # holds only PATH (the folder of openroad, then /usr/bin and /bin) and the variables that the
 # project's Tcl scripts read, and the flow passes the build folder relative to the checkout.
+# With this, a clock tree stage run again in the same checkout wrote an equal database, but two
+# builds in checkouts at different paths (8 and 32 characters) still wrote clock tree databases in orders of
+# their own (same content); a rebuild was seen to repeat byte for byte in a checkout at a path of
+# the same length, and not at another path.
 # Where the kernel refuses setarch -R, the stage runs without it and a warning says that a rebuild
 # may not repeat.
 set -euo pipefail

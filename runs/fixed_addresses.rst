@@ -45,13 +45,125 @@ Both took 14 minutes and printed::
      - equal line for line
 
 So the order follows the addresses, and with them fixed the stage repeats
-itself byte for byte on one database. Every OpenROAD stage of the flow now
-runs under ``setarch -R`` (``flow/flow.mk``, ``FLOW_FIXED_ADDRESSES``);
-where the kernel refuses it, make prints a warning and the stages run as
-before. The make rule was seen to take the warning path once, with a
-``setarch`` on the path that fails as a refusing kernel does.
+itself byte for byte on one database. Commit 1c1525f ran every OpenROAD
+stage under ``setarch -R``.
+
+The environment and the build folder's name
+-------------------------------------------
+
+Two builds of 1c1525f from empty build folders, in clean clones at
+``/work/rel3`` and ``/work/rel4`` (paths of one length), both started by
+make from one shell, gave equal databases byte for byte from synthesis
+through the clock tree stage and global routing (``6_1_global_route.odb``,
+whose stage repairs timing too). But their ``5_cts.odb`` differed from the
+two runs above, which had the same stitched database (equal byte for byte
+to theirs) and were started by hand with another build folder and a
+larger environment. More runs of the clock tree stage on that stitched
+database, each in a folder of its own, on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checkout
+     - environment
+     - ``FLOW_BUILD``
+     - ``5_cts.odb``
+   * - T1
+     - ``/work/rel4``
+     - ``PATH`` and ``FLOW_HOME`` only (``env -i``)
+     - ``/var/cache/t1``
+     - differs from T2, from the make builds and from the first two runs
+   * - T2
+     - a clone at a 42-character path
+     - ``env -i`` with ``HOME`` and ``LANG`` too
+     - a longer name
+     - differs from T1
+   * - T4
+     - the 42-character clone
+     - ``PATH`` and ``FLOW_HOME`` only
+     - ``build/flow``, relative
+     - equal to T5 byte for byte, as is ``5_1_cts_tree.odb``
+   * - T5
+     - a clone at ``/work/r5``
+     - ``PATH`` and ``FLOW_HOME`` only
+     - ``build/flow``, relative
+     - equal to T4
+
+Every one of these databases holds the same content: a dump of every
+instance and every net, with each net's pins sorted and the lines sorted,
+is equal for T1, T2, the make builds, the first two runs and the signed-off
+build of ce2c0cd. Only the order differs. With the addresses fixed, the
+order still follows what the heap holds before the stage's work begins,
+and the environment and the build folder's name are part of that; the
+checkout's own path was not, in T4 and T5.
+
+So from commit c18e774 every OpenROAD run of the flow goes through
+``flow/openroad_fixed.sh``: addresses fixed, and an environment that holds
+only ``PATH`` (openroad's folder, ``/usr/bin``, ``/bin``) and the variables
+that the project's Tcl scripts read as ``env(NAME)``, which the script
+finds in the scripts themselves. The stages get the build folder as
+``build/flow``, relative to the checkout. Where the kernel refuses
+``setarch -R``, the script warns that a rebuild may not repeat and runs
+OpenROAD without it; it was seen to take that path once, with a
+``setarch`` on the path that fails as a refusing kernel does (the
+personality then read 0 instead of 0x0040000).
 
 This changes the layout that a build makes, since the order is another
 one, so the layout signed off at ce2c0cd is not the one that the flow now
-builds. Whether whole builds repeat, and whether the new layout signs off,
-is the next part of this record.
+builds.
+
+Two whole builds with the wrapper
+---------------------------------
+
+Two builds of c18e774 from empty build folders, each by ``make signoff``
+in a clean clone: ``ra`` at ``/work/ra`` (8 characters, build folder a
+link to ``/var/cache/ra_build``) and ``rb`` at a 32-character path (build
+folder a link to a folder with a longer name), started from a shell with
+another ``HOME`` and container name. Their databases compared byte for
+byte (``cmp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ra against rb
+   * - ``1_synth.v`` through ``4_2_stitch.odb``
+     - equal
+   * - ``5_1_cts_tree.odb``, ``5_cts.odb``, ``6_1_global_route.odb``
+     - differ
+
+A dump of every instance and net, with each net's pins sorted, is equal
+for ra's and rb's ``5_cts.odb``; the raw dumps differ in 110 lines, all in
+the order of a net's pins. A third run, ``rx``, ran only the clock tree
+stage by hand through the wrapper, in a clone at ``/work/rx`` (8
+characters, as ra) with another build folder, on ra's stitched database,
+while other runs loaded the machine: its ``5_1_cts_tree.odb`` and
+``5_cts.odb`` are equal to ra's byte for byte. The load, the thread
+timing and the launching shell did not move the order; what differed
+between ra and rb and not between ra and rx was the checkout's path. Yet
+T4 and T5 above, at paths of 42 and 8 characters, were equal, so the
+path's length alone does not decide it either. The cause was not found.
+
+So with the wrapper a rebuild was seen to repeat byte for byte in a
+checkout at a path of the same length, and not at another path. ra's
+build reached detailed routing with 0 violations; the machine it ran on
+was replaced before its sign-off finished, so it has no verdict.
+
+A canonical order (tried, not adopted)
+--------------------------------------
+
+Since the content is equal and only the order differs, a stage could
+write its database in an order of its own making. Tried by hand on ra's
+and rb's ``5_cts.odb``: ``write_def`` of each, the ``COMPONENTS`` and
+``NETS`` sections sorted by name and each net's pins sorted, then read
+back into a fresh database (the technology and cell LEFs, the macro LEF,
+``read_def``, ``write_db``). The two sorted DEFs were equal, and the two
+databases read back from them were equal byte for byte, with the same
+content dump as the originals. The round trip loses what DEF does not
+carry or what ``read_def`` sets otherwise: 3,342 ``LOCKED`` placements
+came back ``FIRM``, 969 instances lost their ``dont_touch`` mark, and the
+two global-connect rules were gone; the non-default rules (174), core and
+die, the blockage, the 30 obstructions, the 1,071 rows and the pins' fixed
+status came back. A flow step built on it would have to restore those
+marks and then be rebuilt and signed off, and it has not been written.
