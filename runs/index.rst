@@ -216,3 +216,14 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,273 (cells)
+   * - :doc:`fixed_addresses`
+     - 1c1525f, c18e774
+     - clock tree stage run again on one stitched database, and two whole
+       builds (ra, rb) at two checkout paths; ra reached detailed routing
+       with 0 violations, its sign-off result lost with the machine
+     - n/a
+     - n/a
+     - n/a
+     - 0 (ra)
+     - n/a
+     - 10,273 (cells)
