@@ -13,10 +13,9 @@ FLOW_SCRIPTS = flow/common.tcl flow/targets.tcl flow/scan_swap.tcl
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
 # Fixed addresses and environment
 # Each OpenROAD run goes through flow/openroad_fixed.sh, which turns address-space layout
-# randomization off and gives OpenROAD only the variables that the project's scripts read, since
-# the clock tree stage's database order followed the addresses and the environment. Stages get the
-# build folder relative to the checkout, for the same reason: its name moved the order too. Two builds
-# in checkouts at different paths still differed in that order (runs/fixed_addresses.rst).
+# randomization off, gives OpenROAD only the variables that the project's scripts read, and runs it
+# with the checkout and the build folder mounted at fixed paths, since the clock tree stage's
+# database followed the addresses, the environment and both paths (runs/fixed_addresses.rst).
 OPENROAD_RUN = flow/openroad_fixed.sh -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_RUN_THREADS = flow/openroad_fixed.sh -no_init -no_splash -threads $(1) -exit
 FLOW_MODES = func scan_shift scan_capture
