@@ -142,11 +142,11 @@ while other runs loaded the machine: its ``5_1_cts_tree.odb`` and
 ``5_cts.odb`` are equal to ra's byte for byte. The load, the thread
 timing and the launching shell did not move the order; what differed
 between ra and rb and not between ra and rx was the checkout's path. Yet
-T4 and T5 above, at paths of 42 and 8 characters, were equal, so the
-path's length alone does not decide it either. The cause was not found.
+T4 and T5 above, at paths of 42 and 8 characters, were equal, so a path
+of another length does not always move the order.
 
-So with the wrapper a rebuild was seen to repeat byte for byte in a
-checkout at a path of the same length, and not at another path. ra's
+So with the wrapper of c18e774 a rebuild was seen to repeat byte for byte
+in a checkout at a path of the same length, and not at another path. ra's
 build reached detailed routing with 0 violations; the machine it ran on
 was replaced before its sign-off finished, so it has no verdict.
 
@@ -167,3 +167,48 @@ two global-connect rules were gone; the non-default rules (174), core and
 die, the blockage, the 30 obstructions, the 1,071 rows and the pins' fixed
 status came back. A flow step built on it would have to restore those
 marks and then be rebuilt and signed off, and it has not been written.
+
+The checkout's path
+-------------------
+
+On a new machine, a build of 4b00efb (whose flow is that of c18e774) at
+``/work/rel`` gave a stitched database for two more clock tree runs, each
+in a clean clone of its own, on four threads, started by hand through the
+wrapper as make starts them: P1 at ``/work/p1`` (8 characters) and P2 at a
+path of 32 characters, with build folders linked to folders of different
+names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what P1 and P2 ran
+     - ``5_1_cts_tree.odb``, ``5_cts.odb``
+   * - the project's scripts with ``project_root`` and the SDCs'
+       folder left relative (no ``file normalize``)
+     - differ; the content differs too: 216 lines of a dump of every
+       instance and net, the repair after the tree having made buffers of
+       other names, sizes and places
+   * - the same, with each net's pins then put in name order by
+       disconnecting and reconnecting them (a script run on the written
+       databases)
+     - differ, as the content does
+   * - the scripts as committed, with the wrapper running OpenROAD in a
+       mount namespace of its own (``unshare -m``), in which the checkout
+       is mounted at ``/tmp/bismite_tdr_fixed/checkout`` and the build
+       folder at ``/tmp/bismite_tdr_fixed/build``, and ``FLOW_BUILD``
+       names the latter
+     - equal byte for byte, and the logs equal line for line apart from
+       times and memory
+
+Tcl keeps the paths of the files that a script opens or sources in
+absolute form, whether the script gives them so or not, and resolves the
+build folder's link on the way; so only fixed paths took the checkout's
+place out of the heap. From 46df5da the wrapper runs every OpenROAD stage
+so (``flow/openroad_fixed.sh``). Where ``unshare -m`` or the mounts are
+refused, or OpenROAD is started outside the checkout, it warns that a
+rebuild elsewhere may not repeat and runs in place; with an ``unshare`` on
+the path that fails as a refusing kernel does, it was seen to take that
+path and print the warning once.
+
+The signed-off layout of 46df5da, and whether its whole build repeats at
+another path, are the next part of this record.
