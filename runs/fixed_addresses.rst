@@ -200,10 +200,11 @@ names.
      - equal byte for byte, and the logs equal line for line apart from
        times and memory
 
-Tcl keeps the paths of the files that a script opens or sources in
-absolute form, whether the script gives them so or not, and resolves the
-build folder's link on the way; so only fixed paths took the checkout's
-place out of the heap. From 46df5da the wrapper runs every OpenROAD stage
+The likely reason, not traced further: Tcl keeps the paths of the files
+that a script opens or sources in absolute form, whether the script gives
+them so or not, and resolves the build folder's link on the way, so that
+relative names in the scripts did not take the paths out of the heap, and
+fixed paths did. From 46df5da the wrapper runs every OpenROAD stage
 so (``flow/openroad_fixed.sh``). Where ``unshare -m`` or the mounts are
 refused, or OpenROAD is started outside the checkout, it warns that a
 rebuild elsewhere may not repeat and runs in place; with an ``unshare`` on
