@@ -211,5 +211,43 @@ rebuild elsewhere may not repeat and runs in place; with an ``unshare`` on
 the path that fails as a refusing kernel does, it was seen to take that
 path and print the warning once.
 
-The signed-off layout of 46df5da, and whether its whole build repeats at
-another path, are the next part of this record.
+Two builds of 46df5da at two paths
+----------------------------------
+
+Two builds of 46df5da from empty build folders, each by make in a clean
+clone: ``rel2`` at ``/work/rel2`` (10 characters, build folder a link to
+``/var/cache/rel2_build``) and ``r3`` at a path of 38 characters (build
+folder a link to ``/var/cache/r3``), started 45 minutes apart beside other
+runs. Compared with ``cmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rel2 against r3
+   * - ``1_synth.v``, and every database from ``2_floorplan.odb`` through
+       ``5_1_cts_tree.odb``, ``5_cts.odb`` and ``6_1_global_route.odb``
+     - equal byte for byte
+   * - the stage logs, leaving out lines with times, memory or paths
+     - equal, apart from synthesis (ORFS, not run through the wrapper),
+       whose output is equal
+   * - ``reports/6_route.rpt`` (slack at global route before and after
+       repair, the clock trees, the cell count)
+     - equal line for line
+
+So with fixed paths the whole build repeated, from synthesis through
+global routing with its repair, in checkouts at different paths with build
+folders of different names. Detailed routing, run again on one global
+routing database, had repeated its first pass before
+(:doc:`rebuild_second`); the two builds' detailed routing was not both
+run, r3 having stopped at global routing.
+
+rel2's global routing, after repair, read -2.4 ps of setup at SS and +5.0
+ps of hold at FF, with 63,838 cells and 3,018 hold buffers (3,009 delay
+cells), the figures of the signed-off build of ce2c0cd; the build of
+4b00efb (``rel``, the flow of c18e774) read +2.6 ps and +4.9 ps with 63,806
+cells. rel2's first detailed routing was killed by the kernel for want of
+memory (``Out of memory: Killed process ... (openroad.bin) ...
+anon-rss:27631668kB``, make's ``Error 137``) while rel's sign-off and r3
+ran beside it; make then went on from the saved global routing database
+with the machine to itself.
