@@ -251,3 +251,55 @@ memory (``Out of memory: Killed process ... (openroad.bin) ...
 anon-rss:27631668kB``, make's ``Error 137``) while rel's sign-off and r3
 ran beside it; make then went on from the saved global routing database
 with the machine to itself.
+
+Sign-off of 4b00efb (rel)
+-------------------------
+
+The build ``rel`` of 4b00efb (whose flow is that of c18e774: addresses and
+environment fixed, paths not yet) ran ``make signoff`` from an empty build
+folder in a clean clone at ``/work/rel``, from 13:18 to 15:35, beside the
+runs above for most of it (detailed routing 59 minutes on 14 threads). Its
+detailed routing ended with 0 violations, and 0 antenna violations. The ECO
+stage, on the extracted route, swapped 2 clock buffers for port-register
+skew, 1 driver for slew and 14 cells for hold, and no cell for setup:
+
+.. code-block:: text
+
+   Routed and extracted, round 0
+   corner      setup WNS    setup TNS     hold WNS     hold TNS
+   slow             11.8          0.0          3.5          0.0
+   fast            223.1          0.0         -1.4         -1.6
+   ...
+   Saved database, timed afresh
+   slow             11.8          0.0          3.4          0.0
+   fast            223.3          0.0          2.0          0.0
+
+The sign-off passed, and so did every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS bismite_tdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   scan flush: PASS
+   floorplan check: 0 failures   (2_floorplan.odb and 4_place.odb)
+   PASS vt_share: SLVT 13.5% of 63806 cells (limit 25%); L 34.5%, R 52.1%, SL 13.5%
+   PASS ir_scaled: VDD 1.335% at the workload's power, 1.669% at 1.25 times (limit 3.0%)
+   PASS ir_scaled: VSS 1.332% at the workload's power, 1.665% at 1.25 times (limit 3.0%)
+   X-RESET PASS 385 cycles checked, 4 quads, 2 writes and 7 reads
+
+From the sign-off's report: setup +0.0118 ns at SS in ``func`` and
+``scan_capture`` (``scan_shift`` +0.1028), +0.1584 at TT, +0.2239 at FF;
+hold +0.0020 ns at FF in every mode, +0.0025 at SS, +0.0068 at TT; port
+registers of ``clk`` at most 43.95 ps from the mean arrival at SS (limit
+46.85, none of 1,165 over); clock pin slew 49.0 ps at TT (limit 60); worst
+data slew 0.3127 ns at SS (limit 0.32); power 60.09 mW in the workload at
+TT, 22.83 mW of it the macros'; IR drop 1.335% on VDD and 1.332% on VSS
+(limit 2.4%); LVS and the routing checks clean; 0 judged DRC markers on
+the 54 windows drawn, and 56,376 markers in the 17 rules that stock
+blocks break too, not judged.
+
+.. image:: img/release_4b00efb.png
+   :width: 360
+
+The layout of 4b00efb, M2 to M9 from its streamed GDS. This is the flow
+of c18e774 signed off; the flow of 46df5da, with fixed paths, makes
+another layout, whose sign-off is the next part of this record.

@@ -227,3 +227,12 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (ra)
      - n/a
      - 10,273 (cells)
+   * - :doc:`fixed_addresses` (rel)
+     - 4b00efb in a clean clone, from an empty build folder
+     - whole sign-off: SIGNOFF PASS, every own check passing
+     - +0.0118 (extracted)
+     - 0
+     - +0.0020 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,269 (cells)
