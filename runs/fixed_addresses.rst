@@ -302,4 +302,60 @@ blocks break too, not judged.
 
 The layout of 4b00efb, M2 to M9 from its streamed GDS. This is the flow
 of c18e774 signed off; the flow of 46df5da, with fixed paths, makes
-another layout, whose sign-off is the next part of this record.
+another layout, signed off below.
+
+Sign-off of 46df5da (rel2)
+--------------------------
+
+``make signoff`` of rel2 went on, after the kill above, from its saved
+global routing database from 15:36, with the machine to itself but for a
+CI run (``.ci/run`` from a clean clone of 6fee87e with an empty HOME,
+which passed in 389 s with no warning from the wrapper). Detailed routing
+took 59 minutes on 14 threads and ended with 0 violations; the sign-off
+ended at 17:08. The ECO stage swapped 2 clock buffers for port-register
+skew, 1 driver for slew and 15 cells for hold, and no cell for setup:
+
+.. code-block:: text
+
+   Routed and extracted, round 0
+   corner      setup WNS    setup TNS     hold WNS     hold TNS
+   slow              3.0          0.0          5.3          0.0
+   fast            223.8          0.0         -0.7         -1.2
+   ...
+   Saved database, timed afresh
+   slow              3.0          0.0          5.2          0.0
+   fast            224.0          0.0          2.4          0.0
+
+.. code-block:: text
+
+   SIGNOFF PASS bismite_tdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   scan flush: PASS
+   floorplan check: 0 failures   (2_floorplan.odb and 4_place.odb)
+   PASS vt_share: SLVT 13.3% of 63838 cells (limit 25%); L 34.6%, R 52.1%, SL 13.3%
+   PASS ir_scaled: VDD 1.339% at the workload's power, 1.674% at 1.25 times (limit 3.0%)
+   PASS ir_scaled: VSS 1.335% at the workload's power, 1.669% at 1.25 times (limit 3.0%)
+   X-RESET PASS 385 cycles checked, 4 quads, 2 writes and 7 reads
+
+From the sign-off's report: setup +0.0030 ns at SS in ``func`` and
+``scan_capture`` (``u_tracker.g_slot[81].slot_mask[3]`` to
+``u_tracker.received[2][62]``; ``scan_shift`` +0.0962), +0.1569 at TT,
++0.2240 at FF; hold +0.0024 ns at FF in every mode (``s_axi_wdata[8]``),
++0.0064 at SS, +0.0073 at TT; port registers of ``clk`` at most 40.8 ps
+from the mean arrival at SS (limit 46.85, none of 1,165 over); clock pin
+slew 48.1 ps at TT (limit 60), clock skew 71.9 ps; worst data slew 0.3182
+ns at SS (limit 0.32); power 60.07 mW in the workload at TT, 22.83 mW of it
+the macros'; IR drop 1.339% on VDD and 1.335% on VSS (limit 2.4%); LVS and
+the routing checks clean; 0 judged DRC markers on the 54 windows drawn,
+and 56,631 markers in the 17 rules that stock blocks break too, not
+judged. ``signoff run --record`` wrote ``runs/signoff.csv`` from this run.
+
+The setup margin is the thinnest that a signed-off build has had: 3.0 ps,
+above the ECO stage's 2 ps margin, so that its setup swaps had nothing to
+do. The global routing of rel2 read the same figures as that of ce2c0cd's
+signed-off build (-2.4 ps setup before the ECO, 63,838 cells), but its
+wires are its own (532,645 um against 532,786).
+
+.. image:: img/release_46df5da.png
+   :width: 360
+
+The layout of 46df5da, M2 to M9 from its streamed GDS.

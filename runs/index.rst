@@ -236,3 +236,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,269 (cells)
+   * - :doc:`fixed_addresses` (rel2)
+     - 46df5da in a clean clone, from an empty build folder; a second
+       build at another path equal through global routing
+     - whole sign-off: SIGNOFF PASS, every own check passing
+     - +0.0030 (extracted)
+     - 0
+     - +0.0024 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,273 (cells)
