@@ -359,3 +359,39 @@ wires are its own (532,645 um against 532,786).
    :width: 360
 
 The layout of 46df5da, M2 to M9 from its streamed GDS.
+
+Routing again at a third path
+-----------------------------
+
+The rest of a rebuild, from global routing to GDS, ran once more at a
+third path: a clean clone of 46df5da at a path of 31 characters, build
+folder a link to ``/var/cache/route_check_build``, given copies of rel2's
+databases through ``6_1_global_route.odb`` (equal byte for byte to r3's,
+built at a path of 38 characters) and their stage keys, then ``make gds``
+(detailed routing, the ECO stage, fill, GDS), with the machine to itself,
+17:15 to 18:17. Detailed routing went through the same violation counts
+(30,855, 6,718, 5,693, 319, 48, 5, 5, 0) and, compared with rel2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - route check against rel2
+   * - ``6_2_route.odb``, ``6_3_eco.odb``, ``6_final.odb``,
+       ``6_final.def``, ``6_final.v``
+     - equal byte for byte
+   * - ``6_3_eco.spef``, ``6_final.spef``
+     - equal but for the ``*DATE`` line
+   * - ``6_final.gds``
+     - 1,266 bytes differ, all in the library's and structures' time
+       stamps; KLayout's ``LayoutDiff`` finds the two layouts equal
+   * - ``reports/6_3_eco.rpt``, ``reports/6_final.rpt``
+     - equal line for line
+
+Together with the builds above: synthesis through global routing repeated
+at paths of 10 and 38 characters, and global routing through GDS at paths
+of 10 and 31 characters, on one machine at a fixed thread count. So the
+signed-off layout of 46df5da was rebuilt from committed files at other
+paths, equal but for time stamps, in two parts; one unbroken second build
+from an empty folder to GDS at another path was not run, nor a rebuild on
+another machine.

@@ -246,3 +246,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,273 (cells)
+   * - :doc:`fixed_addresses` (route check)
+     - 46df5da at a third path, from rel2's global routing database
+     - detailed routing, ECO, fill and GDS: databases equal to rel2's
+       byte for byte, GDS equal but for time stamps
+     - +0.0030 (ECO stage's report, equal to rel2's)
+     - 0
+     - +0.0024 (FF)
+     - 0 (router 0 violations)
+     - n/a
+     - 10,273 (cells)
