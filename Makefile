@@ -29,9 +29,10 @@ build/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakere
 	@mkdir -p $(@D)
 	python3 flow/strip_liberty_power.py $< $@
 
-# Sign-off command, checks that need only the sources (coverage joins at RTL freeze)
+# Sign-off command, checks that need only the sources (coverage joins at RTL freeze); the planted
+# faults of tests/faults need only the bench
 signoff-function: $(SIGNOFF_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/function
 
 # CI's flow through global placement, in a folder of its own, placed without the timing and
 # routability passes; then the flow's checks and the early sign-off of that database, side by side

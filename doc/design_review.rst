@@ -8,6 +8,14 @@ failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=workload`` and so on). A
 finding that is covered only by a run that has not been made yet says so.
 
+Seven findings also have a planted fault: a patch in ``tests/faults`` that
+undoes the finding's fix in a copy of the RTL, listed under ``[[fault]]`` in
+``signoff/bismite_tdr.toml`` with the bench run that must fail on it. The
+sign-off command's ``faults`` check applies each patch and runs that bench
+run; CI runs the check with the function checks. Each patch was also run by
+hand against the whole bench once, and the runs that failed are named
+below.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -44,7 +52,9 @@ finding that is covered only by a run that has not been made yet says so.
        its blocks in the ingress register number at most the depth less
        one. The depth comes from the traffic analysis.
      - ``test=bank_pattern`` with the RTL's overflow assertion, the
-       pipeline model, and the traffic analysis
+       pipeline model, and the traffic analysis; fault ``r3_ready_budget``
+       (one block more a bank) stops ``test=bank_pattern`` on that
+       assertion, and fails ``test=errors,late_block``
    * - R4
      - The tag check, steering and oldest-first choice sat between the
        ingress register and the macro pins.
@@ -61,7 +71,8 @@ finding that is covered only by a run that has not been made yet says so.
        are freed only once their data is held in the read register.
      - ``test=stalls`` (all 128 slots in use, stalls of 1 to 8 cycles at
        every phase) and the pipeline model's ``fault_replay`` and
-       ``fault_free_early`` runs
+       ``fault_free_early`` runs; fault ``r5_no_replay`` fails
+       ``test=stalls`` and six other runs
    * - R6
      - One block that never comes stops the in-order release, and after 127
        more descriptors ``desc_ready`` stays low.
@@ -87,7 +98,8 @@ finding that is covered only by a run that has not been made yet says so.
        first stage.
      - ``test=core_reset,scan_reset`` and ``test=axi_reset``, with an
        assertion that no handshake, ``tex_valid`` included, completes while
-       the domain is in reset
+       the domain is in reset; fault ``r8_ready_in_reset`` (``ret_ready``
+       not forced low) fails every run on that assertion
    * - R9
      - A repeat of a block still waiting in a queue saw its arrival bit
        clear and overwrote the first copy. Two halves of one beat with the
@@ -96,7 +108,8 @@ finding that is covered only by a run that has not been made yet says so.
      - A received bit is set at the tag check, and the two halves of a beat
        are compared.
      - ``test=errors,late_block`` (repeats in the same beat, the next beat
-       and while queued)
+       and while queued); fault ``r9_repeat_while_queued`` (received bits
+       not read) fails it and five other runs
    * - R10
      - Every ``LANES`` value from 9 to 15 gives the same two-cycle interval
        as 8, so a rule of nearest to 48,000 cells kept lanes that add
@@ -143,7 +156,8 @@ finding that is covered only by a run that has not been made yet says so.
        alpha word first) and the block swaps bytes internally. The table
        must be agreed with the cache's owner before tape-out.
      - ``test=vectors``, which sends encoded blocks in memory byte order
-       from the reference model's vector file
+       from the reference model's vector file; fault ``s1_byte_order``
+       fails every run
    * - S2
      - A block accepted one cycle after its slot's timeout release waited in
        a queue, was written after the slot was reallocated, and set the new
@@ -154,7 +168,9 @@ finding that is covered only by a run that has not been made yet says so.
        from the release on the slot is closed to returns, so a late block is
        dropped at the tag check and counted in ``ERR_SLOT``.
      - ``test=errors,late_block`` and the pipeline model's ``fault_close``
-       and ``fault_wait_ingress`` runs
+       and ``fault_wait_ingress`` runs; fault ``s2_release_while_queued``
+       (the release no longer waits) stops ``test=errors,late_block`` on
+       the staging macro's read and write assertion, and no other run
    * - S3
      - One beat carrying the head slot's missing block in both halves
        passed the repeat check twice, so the second copy was written at the
@@ -164,7 +180,8 @@ finding that is covered only by a run that has not been made yet says so.
        same slot and block, half 0 is kept and half 1 is dropped and counted
        in ``ERR_REPEAT``.
      - ``test=errors,late_block`` (the head slot lacking only that block,
-       with different data in the halves)
+       with different data in the halves); fault ``s3_same_beat_repeat``
+       fails it and four other runs
    * - M1
      - With a write queue of one entry, two beats already committed by the
        registered ``ret_ready`` put three blocks on one bank and the queue

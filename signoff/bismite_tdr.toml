@@ -93,3 +93,40 @@ sources.VSS = [
 module = "tdr_slot_tracker"
 text = ["else if (replay_valid)"]
 reason = "With 8 lanes no slot is released while a read waits in the address register, so a lost read never has another read behind it and the replay entry never fills. The branch serves 16 lanes."
+
+# Faults special to this design: each undoes the fix of one review finding (doc/design_review.rst),
+# and the bench run that covers the finding must fail on it.
+[[fault]]
+name = "s1_byte_order"
+patch = "tests/faults/s1_byte_order.patch"
+fails = "bench:run/test=vectors"
+
+[[fault]]
+name = "s2_release_while_queued"
+patch = "tests/faults/s2_release_while_queued.patch"
+fails = "bench:run/test=errors,late_block"
+
+[[fault]]
+name = "s3_same_beat_repeat"
+patch = "tests/faults/s3_same_beat_repeat.patch"
+fails = "bench:run/test=errors,late_block"
+
+[[fault]]
+name = "r3_ready_budget"
+patch = "tests/faults/r3_ready_budget.patch"
+fails = "bench:run/test=bank_pattern"
+
+[[fault]]
+name = "r8_ready_in_reset"
+patch = "tests/faults/r8_ready_in_reset.patch"
+fails = "bench:run/test=core_reset,scan_reset"
+
+[[fault]]
+name = "r5_no_replay"
+patch = "tests/faults/r5_no_replay.patch"
+fails = "bench:run/test=stalls"
+
+[[fault]]
+name = "r9_repeat_while_queued"
+patch = "tests/faults/r9_repeat_while_queued.patch"
+fails = "bench:run/test=errors,late_block"
