@@ -11,6 +11,11 @@ export ECO_ROUNDS ?= 0
 export ECO_VT_SWAPS ?= 1
 export ECO_ROUTE_KEPT ?= 1
 export ECO_ANTENNA_ROUNDS ?= 3
+# Margins in ps that the ECO stage's threshold-voltage swaps leave in setup and hold slack at either
+# corner. On the routed database of 46df5da, 20 ps of setup took 5 swaps and 8 minutes, and 35 ps
+# had not ended its setup swaps after 30 minutes (runs/eco_margins).
+export ECO_SETUP_MARGIN ?= 20
+export ECO_HOLD_MARGIN ?= 6
 export DROUTE_END_ITER ?= 40
 export ROUTE_KEEP_VIOLATIONS ?=
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -61,7 +66,7 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_KEYS)/detail_route
 
 # Timing ECO on the routed database
 $(FLOW_KEYS)/eco: $(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/vt_swap.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
-	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/vt_swap.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) vt=$(ECO_VT_SWAPS) kept=$(ECO_ROUTE_KEPT) antenna=$(ECO_ANTENNA_ROUNDS) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
+	$(call flow_key,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/vt_swap.tcl $(BACKEND_SCRIPTS) $(FLOW_CONSTRAINTS),rounds=$(ECO_ROUNDS) vt=$(ECO_VT_SWAPS) kept=$(ECO_ROUTE_KEPT) antenna=$(ECO_ANTENNA_ROUNDS) margins=$(ECO_SETUP_MARGIN)/$(ECO_HOLD_MARGIN) iterations=$(DROUTE_END_ITER) keep=$(ROUTE_KEEP_VIOLATIONS))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_KEYS)/eco
 	$(call FLOW_STAGE,eco,6_3_eco,$(ROUTE_THREADS))

@@ -16,6 +16,12 @@ file mkdir [file dirname $report_file]
 set report [open $report_file w]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 0}]
 set vt_swaps [expr {![info exists ::env(ECO_VT_SWAPS)] || $::env(ECO_VT_SWAPS) ne "0"}]
+# Margins in ps that the swaps leave in setup and hold slack at either corner. Sign-off extracts the
+# wires again with its own tool; on the signed-off build of 46df5da its worst setup and hold slack
+# equalled this stage's to 0.1 ps.
+# flow/openroad_fixed.sh passes on only the variables that a script names as env(NAME).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : 20.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 6.0}]
 # DROUTE_END_ITER and ROUTE_KEEP_VIOLATIONS act as in the detailed routing stage. With the latter,
 # routing violations that the detailed routing stage kept are routed again here before the rounds,
 # and what remains after them is saved and left to sign-off to count.
@@ -257,15 +263,17 @@ if {$vt_swaps} {
         $swaps $registers $worst $over $target]
     lassign [vt_mend_slew] swaps left
     puts $report [format "slew: %d drivers swapped, %d pins over the limit left" $swaps $left]
-    # Setup before hold: the hold swaps keep 10 ps of setup through every cell that they slow.
-    lassign [vt_mend_setup 2.0 2.0] swaps left kept
-    puts $report [format "setup: %d cells swapped, %d endpoints under the 2 ps margin left" $swaps $left]
+    # Setup before hold: the hold swaps keep 10 ps of setup, or the setup margin if larger, through
+    # every cell that they slow, and the setup swaps keep the hold margin.
+    lassign [vt_mend_setup $setup_margin $hold_margin] swaps left kept
+    puts $report [format "setup: %d cells swapped, %d endpoints under the %.1f ps margin left" $swaps $left $setup_margin]
     foreach {name from to gain} $kept {
         puts $report [format "setup swap: %s %s to %s, %+.1f ps at its endpoint" $name $from $to $gain]
     }
     # The port buffers may change flavour too: a buffer stays a buffer of the same footprint.
-    with_port_buffers_free {lassign [vt_mend_hold 2.0 10.0] swaps left}
-    puts $report [format "hold: %d cells swapped, %d endpoints under the 2 ps margin left" $swaps $left]
+    set setup_floor [expr {max(10.0, $setup_margin)}]
+    with_port_buffers_free {lassign [vt_mend_hold $hold_margin $setup_floor] swaps left}
+    puts $report [format "hold: %d cells swapped, %d endpoints under the %.1f ps margin left" $swaps $left $hold_margin]
     puts $report [vt_mix_line]
     flush $report
 }
