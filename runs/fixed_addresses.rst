@@ -395,3 +395,43 @@ signed-off layout of 46df5da was rebuilt from committed files at other
 paths, equal but for time stamps, in two parts; one unbroken second build
 from an empty folder to GDS at another path was not run, nor a rebuild on
 another machine.
+
+An unbroken second build at another path
+----------------------------------------
+
+``make signoff`` in a clean clone of 18ac813 (whose flow files are those of
+46df5da; the commits between change records, the README, and the
+sign-off configuration's planted faults from d44e0bf were not yet in) at
+``/work/release_run_c``, a path of 24 characters, with ``build/`` a link to
+the empty folder ``/var/cache/rel3_build`` (run ``rel3``), from 18:36 to
+20:21 for synthesis to GDS. The machine was shared with the ECO trials of
+:doc:`eco_margins`, a CI run and bench runs; the thread counts were the
+flow's own (8, and 14 for detailed routing and the ECO stage). Detailed
+routing went through the same violation counts as rel2's. Compared with
+rel2 (``/work/rel2``, 10 characters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rel3 against rel2
+   * - ``1_synth.v``, ``2_scan.v``, every stage database from
+       ``2_floorplan.odb`` to ``6_final.odb``, ``6_final.def``,
+       ``6_final.v``, ``scan_chains.txt``, ``bumps.txt``
+     - equal byte for byte
+   * - ``6_3_eco.spef``, ``6_final.spef``
+     - equal but for the ``*DATE`` line
+   * - ``6_final.gds``
+     - 1,266 bytes differ, all of them in 211 library and structure
+       header records (BGNLIB, BGNSTR), which carry the time stamps; every
+       other record is equal, and KLayout's ``LayoutDiff`` finds the
+       layouts equal (211 cells each)
+   * - ``reports/6_3_eco.rpt``, ``reports/6_final.rpt``
+     - equal
+
+So one unbroken build from an empty folder at another path gave the
+signed-off layout of 46df5da again, equal but for time stamps. The sign-off
+command had started on rel3's GDS and was stopped after its first checks,
+so that its run would not meet the next build's detailed routing in memory;
+rel3 has no sign-off run and no own checks of its own, and its layout's
+figures are rel2's by equality. A rebuild on another machine was not run.

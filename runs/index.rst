@@ -256,3 +256,23 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - n/a
      - 10,273 (cells)
+   * - :doc:`eco_margins`
+     - 0e553c5, ECO stage alone on rel2's routed database
+     - ECO stage, fill and GDS; ``--only slack,electrical`` passed
+     - +0.0200 (extracted)
+     - 0
+     - +0.0024 (FF)
+     - n/a (no routing)
+     - n/a
+     - 10,273 (cells)
+   * - :doc:`fixed_addresses` (rel3)
+     - 18ac813 (flow of 46df5da) in a clean clone at a third path, from
+       an empty build folder
+     - synthesis to GDS, unbroken: every database equal to rel2's byte for
+       byte, GDS equal but for time stamps; sign-off stopped
+     - +0.0030 (ECO stage's report, equal to rel2's)
+     - 0
+     - +0.0024 (FF)
+     - 0 (router 0 violations)
+     - n/a
+     - 10,273 (cells)
