@@ -111,6 +111,10 @@ as an open item.
 What was not run
 ----------------
 
-The whole sign-off of these margins is the release run of 0e553c5 in
-:doc:`fixed_addresses` ("Sign-off of 0e553c5"); this record's own sign-off
-figures come from the two checks above only.
+The trials' layout is rel2's, not the one that a clean build of 0e553c5
+makes: the two new settings reach every OpenROAD stage's environment, and
+the clock tree stage follows it (:doc:`fixed_addresses`, "A new setting
+moved the clock tree again"). The whole sign-off of these margins is the
+release run of 0e553c5 on its own layout, in :doc:`fixed_addresses`
+("Sign-off of 0e553c5"); this record's own sign-off figures come from the
+two checks above only.

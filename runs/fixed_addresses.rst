@@ -435,3 +435,30 @@ command had started on rel3's GDS and was stopped after its first checks,
 so that its run would not meet the next build's detailed routing in memory;
 rel3 has no sign-off run and no own checks of its own, and its layout's
 figures are rel2's by equality. A rebuild on another machine was not run.
+
+A new setting moved the clock tree again
+----------------------------------------
+
+Commit 0e553c5 adds two settings of the ECO stage, ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN`` (:doc:`eco_margins`), which ``flow/backend.mk`` exports
+and ``flow/eco.tcl`` reads as ``env(NAME)``. ``flow/openroad_fixed.sh``
+passes every variable that a project script names so to every OpenROAD
+stage, so from 0e553c5 on each stage's environment holds two more
+variables. The release build of 0e553c5 (rel4, below) was equal to rel2's
+byte for byte through ``4_place.odb``, and its ``5_1_cts_tree.odb``,
+``5_cts.odb`` and ``6_1_global_route.odb`` differed: 63,806 cells at
+global routing against 63,838, setup at SS +2.6 ps after the global
+routing repair against -2.4 ps. The clock tree stage's scripts and inputs
+had not changed.
+
+To find the cause, the clock tree stage ran once more at 0e553c5 in the
+scratch clone ``/var/cache/eco_try`` on a copy of rel2's build folder, with
+the two ``export`` lines taken out of its ``flow/backend.mk`` (so the two
+variables were unset): its ``5_1_cts_tree.odb`` and ``5_cts.odb`` were equal
+to rel2's byte for byte. So the clock tree stage still follows the
+environment's contents, beyond the paths and addresses that the wrapper
+fixes: any new variable that a project script reads changes the layout
+from the clock tree on. A fixed-size environment (padding the block that
+the wrapper passes) might remove this; it was not tried, since it would
+move the layout again and need another whole build and sign-off. Until
+then, a build repeats another only at the same commit's settings.
