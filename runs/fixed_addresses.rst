@@ -462,3 +462,73 @@ from the clock tree on. A fixed-size environment (padding the block that
 the wrapper passes) might remove this; it was not tried, since it would
 move the layout again and need another whole build and sign-off. Until
 then, a build repeats another only at the same commit's settings.
+
+Sign-off of 0e553c5 (rel4)
+--------------------------
+
+``make signoff`` in a clean clone of 0e553c5 (the ECO margins of
+:doc:`eco_margins`) at ``/work/release_d``, with ``build/`` a link to the
+empty folder ``/var/cache/rel4_build``: synthesis 20:12, detailed routing
+20:49 to 21:52 (its first passes beside a scratch clock tree run, the rest
+alone; violations 31,019 at the first pass, then down to 0), the ECO stage
+to 22:02, GDS at 22:06, the sign-off command to 22:29 on an otherwise idle
+machine, and the own checks after it. Its layout is not rel2's: the clock
+tree stage followed the two new variables in its environment (above, "A
+new setting moved the clock tree again").
+
+The ECO stage's report::
+
+   Routed and extracted, round 0
+   corner      setup WNS    setup TNS     hold WNS     hold TNS
+   slow              4.4          0.0          1.8          0.0
+   fast            223.2          0.0         -0.8         -1.3
+   pins over the slew limit 4, over the capacitance limit 0
+   port-register skew: 2 clock buffers swapped; worst of 1749 port registers 44.8 ps from the mean, 0 over the 44.9 ps target
+   slew: 1 drivers swapped, 0 pins over the limit left
+   setup: 16 cells swapped, 0 endpoints under the 20.0 ps margin left
+   hold: 98 cells swapped, 3 endpoints under the 6.0 ps margin left
+   cells by flavour: SL 8579 (13.4%), L 21930, R 33295
+   6_3_eco: 63806 cells, 10983 buffers (1430 clock, 3019 hold, 3008 of them delay cells), cell area 10269 um2, 54.3% of the rows
+   Saved database, timed afresh
+   corner      setup WNS    setup TNS     hold WNS     hold TNS
+   slow             21.6          0.0          6.2          0.0
+   fast            223.2          0.0          2.3          0.0
+
+All 16 setup swaps were R to L. The sign-off and the own checks::
+
+   SIGNOFF PASS bismite_tdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   scan flush: PASS   (16 chains, 72 bits each, 0 wrong)
+   floorplan check: 0 failures   (2_floorplan.odb and 4_place.odb)
+   PASS vt_share: SLVT 13.4% of 63806 cells (limit 25%); L 34.4%, R 52.2%, SL 13.4%
+   PASS ir_scaled: VDD 1.337% at the workload's power, 1.671% at 1.25 times (limit 3.0%)
+   PASS ir_scaled: VSS 1.324% at the workload's power, 1.655% at 1.25 times (limit 3.0%)
+   X-RESET PASS 385 cycles checked, 4 quads, 2 writes and 7 reads
+
+The planted faults count now (``faults``: 7 of 7 caught). From the
+sign-off's report: setup +0.0216 ns at SS in ``func`` and ``scan_capture``
+(``u_tracker.lane_pass`` to ``g_lane[0].u_lane.a_color_word[44]``;
+``scan_shift`` +0.1048), +0.1571 at TT, +0.2236 at FF; hold +0.0023 ns at
+FF in every mode (``s_axi_wdata[8]``, as in rel2), +0.0049 at SS
+(``ret_slot[7]``), +0.0072 at TT; port registers of ``clk`` at most 44.84
+ps from the mean arrival at SS (limit 46.85, none of 1,165 over:
+``u_ingress.beat_data[239]``); clock pin slew 50.2 ps at TT (limit 60),
+clock skew 73.8 ps; worst data slew 0.3171 ns at SS (limit 0.32); power
+60.10 mW in the workload at TT, 22.83 mW of it the macros'; IR drop 1.337%
+on VDD and 1.324% on VSS (limit 2.4%); LVS, the GDS checks and the routing
+checks clean; 0 judged DRC markers, and 56,371 markers in the rules that
+stock blocks break too, not judged; 63,806 cells, wire 532,494 um.
+``signoff run --record`` wrote ``runs/signoff.csv`` from this run.
+
+Against rel2, setup at SS gained 18.6 ps (+3.0 to +21.6), and the ECO
+stage's setup figure equalled the sign-off's to 0.1 ps. Hold at FF is the
+same port path, 2.3 ps against 2.4, which no swap can mend
+(:doc:`eco_margins`). Hold at SS fell from 6.4 to 4.9 ps: the ECO stage read
+6.2 ps at SS, so on ``ret_slot[7]``, a port path, the stage and the
+sign-off differ by 1.3 ps; why was not examined. The port-register skew
+rose from 40.8 to 44.8 ps on this layout's own tree, inside the stage's
+44.9 ps target. All four are written down as thin.
+
+.. image:: img/release_0e553c5.png
+   :width: 360
+
+The layout of 0e553c5, M2 to M9 from its streamed GDS.

@@ -276,3 +276,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - n/a
      - 10,273 (cells)
+   * - :doc:`fixed_addresses` (rel4)
+     - 0e553c5 in a clean clone, from an empty build folder
+     - whole sign-off: SIGNOFF PASS (29 passed, planted faults included),
+       every own check passing
+     - +0.0216 (extracted)
+     - 0
+     - +0.0023 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,269 (cells)
