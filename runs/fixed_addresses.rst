@@ -532,3 +532,17 @@ rose from 40.8 to 44.8 ps on this layout's own tree, inside the stage's
    :width: 360
 
 The layout of 0e553c5, M2 to M9 from its streamed GDS.
+
+A second build of 0e553c5
+-------------------------
+
+``make gds`` in a clean clone of 0e553c5 at ``/work/rep5`` (10 characters,
+against rel4's 17), with ``build/`` a link to the empty folder
+``/var/cache/rep5_build`` (run ``rep5``), from 22:37, alone on the machine.
+Its ``1_synth.v``, ``2_scan.v`` and every stage database from
+``2_floorplan.odb`` through ``6_1_global_route.odb`` (23:10) are equal to
+rel4's byte for byte, and so is the global routing stage's report. So with
+the same settings the clock tree stage gave the same tree at another path;
+it is only a change of the environment's contents that moves it.
+Detailed routing and the later stages of rep5 were still running when
+this was written; their comparison is below if it was made.
