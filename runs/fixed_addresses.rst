@@ -544,5 +544,13 @@ Its ``1_synth.v``, ``2_scan.v`` and every stage database from
 rel4's byte for byte, and so is the global routing stage's report. So with
 the same settings the clock tree stage gave the same tree at another path;
 it is only a change of the environment's contents that moves it.
-Detailed routing and the later stages of rep5 were still running when
-this was written; their comparison is below if it was made.
+The rest of rep5 ran on to GDS at 00:24 (detailed routing 23:10 to 00:11,
+through the same violation counts as rel4's). Against rel4:
+``6_2_route.odb``, ``6_3_eco.odb``, ``6_final.odb``, ``6_final.def``,
+``6_final.v``, ``scan_chains.txt`` and the ECO and final reports are equal
+byte for byte, both SPEF files equal but for the ``*DATE`` line, and the
+GDS differs in 1,752 bytes, all in its 219 library and structure header
+records (the time stamps); KLayout's ``LayoutDiff`` finds the layouts
+equal. So the signed-off layout of 0e553c5 was rebuilt, unbroken and from
+an empty folder at another path, equal but for time stamps. rep5 ran no
+sign-off of its own; a rebuild on another machine was not run.

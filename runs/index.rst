@@ -286,3 +286,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,269 (cells)
+   * - :doc:`fixed_addresses` (rep5)
+     - 0e553c5 in a clean clone at another path, from an empty build folder
+     - synthesis to GDS: every database equal to rel4's byte for byte, GDS
+       equal but for time stamps; no sign-off run
+     - +0.0216 (by equality with rel4)
+     - 0
+     - +0.0023 (FF)
+     - 0 (router 0 violations)
+     - n/a
+     - 10,269 (cells)
