@@ -33,10 +33,28 @@ database.
      - ``bismite_tdr.bumps.txt``
    * - scan chains, in shift order
      - ``bismite_tdr.scan_chains.txt``
+   * - outline of the L
+     - ``bismite_tdr.outline.txt``
+   * - arcs of each timing model, by clock and kind
+     - ``bismite_tdr.arcs.txt``
 
 Each Liberty model is written in an OpenROAD session with only its own corner
 loaded, because with several corners loaded the fast model takes the slow
-clock-to-output and hides hold misses at the top.
+clock-to-output and hides hold misses at the top. The models' arcs start at
+the pins, with no driving cell ahead of the clock ports. They carry no
+on-chip variation derate and no clock uncertainty, so the top must apply
+its own to the paths through the block's pins. Its hold margin there must
+also cover 5% of the clock tree path arcs (about 20 ps at the slow corner and
+14 ps at the fast one), because the block's own timing derates its clock
+tree and the models do not. At ``s_axi_wdata[8]`` the fast model asks for
+the data 191.1 ps after the clock edge at the pin, where the block's flat
+timing with derates and uncertainty asks for 213.4 ps
+(:doc:`../runs/handoff_views`).
+
+The abstract is obstructed over the L only, on every layer from the wells to
+``Pad``, and the notch is free for the neighbour. ``make handoff`` checks
+that no shape of the GDS lies in the notch, and writes the outline (width,
+height and the notch's corner, in um) to ``bismite_tdr.outline.txt``.
 
 Placement and neighbours
 ------------------------

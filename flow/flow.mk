@@ -167,3 +167,6 @@ handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff/bismite_tdr.gds
 	cp $(FLOW_BUILD)/bumps.txt $(FLOW_BUILD)/handoff/bismite_tdr.bumps.txt
 	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/handoff/bismite_tdr.scan_chains.txt
+	$(PYTHON_EXE) tools/notch_clear.py $(FLOW_BUILD)/handoff/bismite_tdr.gds $(FLOW_BUILD)/handoff/bismite_tdr.outline.txt
+	python3 tools/liberty_arcs.py $(FLOW_BUILD)/handoff/bismite_tdr_slow.lib \
+	    $(FLOW_BUILD)/handoff/bismite_tdr_fast.lib | tee $(FLOW_BUILD)/handoff/bismite_tdr.arcs.txt

@@ -18,6 +18,41 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
     write_verilog $handoff/bismite_tdr.v
     write_abstract_lef -bloat_occupied_layers $handoff/bismite_tdr.lef
 
+    # L-shaped obstructions
+    # The abstract obstructs the whole bounding box on every layer, notch included, and the notch is
+    # the texture cache's. Each box becomes the L's two boxes, the west arm and the south strip. The
+    # kit's technology LEF has no OVERLAP layer, so the obstructions alone carry the shape.
+    set block [ord::get_db_block]
+    lassign [[odb::dbStringProperty_find $block outline] getValue] width height notch_x notch_y
+    set box [format "RECT  0 0 %g %g ;" $width $height]
+    set arm [format "RECT  0 0 %g %g ;" $notch_x $height]
+    set strip [format "RECT  %g 0 %g %g ;" $notch_x $width $notch_y]
+    set file [open $handoff/bismite_tdr.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set shaped {}
+    set count 0
+    foreach line $lines {
+        if {[string trim $line] eq $box} {
+            regexp {^\s*} $line indent
+            lappend shaped "$indent$arm" "$indent$strip"
+            incr count
+        } else {
+            lappend shaped $line
+        }
+    }
+    if {$count == 0} {
+        error "handoff: no obstruction over the bounding box ($box) in the abstract"
+    }
+    set file [open $handoff/bismite_tdr.lef w]
+    puts -nonewline $file [join $shaped "\n"]
+    close $file
+    set corners [format "%.3f %.3f %.3f %.3f" $width $height $notch_x $notch_y]
+    puts "handoff: $count obstructions cut to the L (width, height, notch x and y: $corners um)"
+    set file [open $handoff/bismite_tdr.outline.txt w]
+    puts $file $corners
+    close $file
+
     # Constraints as read in functional mode
     write_sdc -no_timestamp $handoff/bismite_tdr.sdc
 
@@ -43,8 +78,19 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $flow_build/views/fakeregfile_128x64.lib
 read_db $flow_build/$source_stage.odb
 set ::clock_tree_built 1
+
+# Constraints without the port drivers
+# The model's arcs must start at the pins. With the SDC's driving cell on the clock port, the model
+# counts that cell's delay (28 ps at the fast corner) into every arc. OpenSTA has no command that
+# removes a driving cell (set_drive and set_input_transition leave it in place), so
+# set_driving_cell is a no-op while the SDC is read.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 source $project_root/constraints/func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+
 if {[file exists $handoff/bismite_tdr.spef]} {
     read_spef $handoff/bismite_tdr.spef
 } else {

@@ -296,3 +296,13 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - n/a
      - 10,269 (cells)
+   * - :doc:`handoff_views` (rel4)
+     - 6671d5d on rel4's build folder (the database of 0e553c5)
+     - hand-off views: netlist, L-shaped abstract, SPEF, SDC, a timing
+       model for each corner, and the notch found clear in the GDS
+     - n/a (views only; the models carry no derate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 179.82 x 149.85 (abstract)

@@ -1,0 +1,204 @@
+Hand-off views of rel4
+======================
+
+``make handoff`` on the build folder of rel4, the signed-off database of
+0e553c5, run on 2026-12-23 from 00:43 UTC in a checkout of 6671d5d, whose
+flow stages equal those of 0e553c5, so no stage was built again. The target
+writes the netlist, the abstract, the functional SDC and the parasitics in
+one OpenROAD session, and each corner's Liberty model in a session of its
+own. It took 2 min 18 s. The first run's views had two faults, which were
+fixed in ``flow/handoff.tcl``, and a third property that stays open and is
+listed below. The last run of the fixed target took 2 min 45 s.
+
+Clock trees of rel4
+-------------------
+
+From the clock tree stage's own measurement in rel4
+(``reports/5_cts.clocks.rpt``), after the gated branches were balanced
+(347 delay buffers ahead of early gates) and the ``axi_clk`` root was
+delayed to the ``clk`` tree's mean (13 buffers, 8.6 ps from it at the slow
+corner), with placement parasitics::
+
+    Clock trees after repair
+    corner   clock    registers   mean ps    min ps    max ps  skew ps
+    slow     axi_clk       100     419.8     419.2     420.3      1.2
+    slow     clk         10716     423.9     386.5     469.8     83.3
+    fast     axi_clk       100     246.3     245.6     246.8      1.3
+    fast     clk         10716     270.3     241.6     316.0     74.4
+
+The sign-off command read a clock skew of 73.8 ps and a clock pin slew of
+50.2 ps on the routed and extracted layout (:doc:`fixed_addresses`,
+"Sign-off of 0e553c5 (rel4)").
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size
+   * - layout, copied from the flow's GDS
+     - ``bismite_tdr.gds``
+     - 121.1 MB
+   * - abstract, 1,011 pins, 179.82 x 149.85 um
+     - ``bismite_tdr.lef``
+     - 159 kB
+   * - netlist with scan
+     - ``bismite_tdr.v``
+     - 20.7 MB
+   * - parasitics, 64,163 nets (OpenRCX, the platform's rules)
+     - ``bismite_tdr.spef``
+     - 139.9 MB
+   * - functional constraints as read
+     - ``bismite_tdr.sdc``
+     - 425 kB
+   * - timing models
+     - ``bismite_tdr_slow.lib``, ``bismite_tdr_fast.lib``
+     - 864 kB, 862 kB
+   * - bumps, scan chains, outline
+     - ``bismite_tdr.bumps.txt``, ``bismite_tdr.scan_chains.txt``,
+       ``bismite_tdr.outline.txt``
+     - 817 B, 463 kB, 31 B
+
+Driving cell in the timing models
+---------------------------------
+
+The models were written with the functional SDC, whose
+``set_driving_cell`` puts a ``BUFx4_ASAP7_75t_L`` ahead of every input,
+the clock ports too. ``write_timing_model`` counts that cell's delay into
+every arc that starts at a clock: the ``clk`` port's 17.8 fF took 28.3 ps at
+the fast corner in a timing run of the final database::
+
+      Cap    Slew   Delay    Time   Description
+     18.76   31.27   28.31   28.31 ^ clk (in)
+
+Neither ``set_drive 0`` nor ``set_input_transition 0`` after the SDC
+removed it (the same line came out of both runs), so the corner sessions
+now read the SDC with ``set_driving_cell`` made a no-op, and the port then
+reads ``0.00 0.00 ^ clk (in)``. The arcs of ``clk`` moved, those of
+``axi_clk`` (1.0 fF at its port) by up to 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (smallest load, ps)
+     - slow, before
+     - slow, after
+     - fast, before
+     - fast, after
+   * - ``clk`` to ``tex_data[0]``
+     - 503.9
+     - 475.9
+     - 324.2
+     - 312.8
+   * - ``clk`` clock tree path, max
+     - 448.5
+     - 413.8
+     - 299.7
+     - 286.8
+   * - ``clk`` clock tree path, min
+     - 344.6
+     - 312.2
+     - 214.2
+     - 201.9
+   * - ``clk`` hold, largest
+     - 294.0
+     - 264.1
+     - 200.5
+     - 190.7
+   * - ``axi_clk`` hold, largest
+     - 295.4
+     - 294.1
+     - 176.9
+     - 176.5
+
+``make handoff`` now lists every model's arcs by clock and kind
+(``tools/liberty_arcs.py``, into ``bismite_tdr.arcs.txt``)::
+
+    build/flow/handoff/bismite_tdr_fast.lib
+    clock      arc                     pins  smallest ps at                        largest ps at
+    -          max_clock_tree_path        2        230.3 axi_clk                        286.8 clk
+    -          min_clock_tree_path        2        201.9 clk                            223.2 axi_clk
+    axi_clk    hold_rising               44        137.3 s_axi_wdata[9]                 176.5 s_axi_wdata[8]
+    axi_clk    rising_edge               40        284.1 s_axi_arready                  310.8 s_axi_wready
+    axi_clk    setup_rising              45       -194.3 axi_rst_n                      -60.4 s_axi_wvalid
+    clk        hold_rising              358        122.7 ret_mask[0]                    190.7 scan_in[4]
+    clk        rising_edge              537        291.4 tex_data[369]                  371.9 tex_data[221]
+    clk        setup_rising             359       -208.9 rst_n                          -15.9 ret_slot[8]
+
+The fast model's clock-to-output figures lie 150 to 200 ps under the slow
+model's, so neither session took the other corner's delays.
+
+The models against flat timing
+------------------------------
+
+The tightest hold path of the sign-off, from ``s_axi_wdata[8]`` at the fast
+corner, was timed flat on the final database with the hand-off SPEF and the
+functional SDC (driving cells in)::
+
+   214.37 ^ u_axi_regs.clear_request$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   214.86 v s_axi_wdata[8] (in)
+   256.73   data arrival time
+   242.50 ^ u_axi_regs.write_data[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     8.00  250.50   clock uncertainty
+     4.72  255.22   library hold time
+     1.51   slack (MET)
+
+The sign-off command read 2.3 ps on its own extraction. The falling hold
+arc of that pin in the fast model is 191.08 ps. Taking the 5% derates off
+the flat path gives exactly that figure (242.50 / 1.05 + 4.72 - 42.36 /
+0.95 = 191.08 ps), so the models carry no on-chip variation derate and no
+clock uncertainty. With both, flat timing needs the data 213.4 ps after the
+clock edge at the pin (255.22 - 41.87), 22.3 ps later than the model says.
+A top that reads the models must apply its own derates and uncertainty to
+the paths through the block's pins, and its hold margin at these pins must
+cover up to 5% of the clock tree path arcs (about 20 ps at the slow corner
+and 14 ps at the fast one). This is stated in the integration notes and is
+open: ``write_timing_model`` has no option that keeps the derates.
+
+Abstract outside the L
+----------------------
+
+``write_abstract_lef -bloat_occupied_layers`` obstructed the whole bounding
+box on every layer, notch included::
+
+    LAYER M1 ;
+     RECT  0 0 179.82 149.85 ;
+
+The notch is the texture cache's, so the abstract would have kept the
+neighbour out of it. ``flow/handoff.tcl`` now cuts each of the 20 boxes
+into the L's west arm and south strip, and stops if it finds no such box::
+
+    handoff: 20 obstructions cut to the L (width, height, notch x and y: 179.820 149.850 107.892 89.910 um)
+    LAYER M1 ;
+     RECT  0 0 107.892 149.85 ;
+     RECT  107.892 0 179.82 89.91 ;
+
+That abstract is right only if nothing of the layout lies in the notch.
+``tools/notch_clear.py`` reads the GDS and fails on any shape inside the
+notch (shapes that only touch its edges belong to the L). On the hand-off
+GDS::
+
+    notch from (107.892, 89.91) to (179.82, 149.85) um: 0 shapes
+
+With a notch corner 10 um further south-west (an outline file of
+``179.820 149.850 97.892 79.910``), it failed as it should::
+
+    layer 40/251: 139 shapes in the notch, within (430608,364032;431568,594144)
+    layer 60/251: 139 shapes in the notch, within (430608,364800;431568,595072)
+    notch from (97.892, 79.91) to (179.82, 149.85) um: 955276 shapes
+
+and an outline file of three numbers stopped it with ``expected width,
+height, notch x and notch y in um``.
+
+Not run
+-------
+
+The models were not read into a top-level timing run, the abstract was not
+read by a placer or router beside a neighbour, and the hand-off netlist was
+not simulated (the sign-off command's gate-level runs use the flow's own
+final netlist). The SPEF comes from OpenRCX with the platform's rules, not
+from the sign-off command's extraction, and it read the ``s_axi_wdata[8]``
+hold path 0.8 ps tighter.
