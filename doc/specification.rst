@@ -383,7 +383,11 @@ gains most first, R to L before L to SL), a pin over the slew limit a faster
 driver, and a branch of port registers too far from the mean a faster or
 slower buffer above it. The setup swaps came in with the second rebuild from
 an empty build folder, whose routing left one endpoint 2.3 ps short at SS
-(:doc:`../runs/rebuild_second`).
+(:doc:`../runs/rebuild_second`). The swaps aim at 20 ps of setup slack and
+6 ps of hold slack. With 2 ps for both, the signed-off layout of 46df5da kept
+only 3.0 ps of setup at SS, and the stage's figures and the sign-off
+command's have differed by up to 1.3 ps (:doc:`../runs/eco_margins`,
+:doc:`../runs/fixed_addresses`).
 Each swap is kept only while setup, hold and the other cells' slack stay
 where the stage's rules put them (``flow/vt_swap.tcl``). Port budgets count
 from the register nearest the mean clock arrival, which the SDC chooses

@@ -129,7 +129,9 @@ reads ``0.00 0.00 ^ clk (in)``. The arcs of ``clk`` moved, those of
     clk        setup_rising             359       -208.9 rst_n                          -15.9 ret_slot[8]
 
 The fast model's clock-to-output figures lie 150 to 200 ps under the slow
-model's, so neither session took the other corner's delays.
+model's, so neither session took the other corner's delays. Both models
+were read back into OpenROAD without a warning (``read_liberty``, 1,027
+library pins each, buses counted).
 
 The models against flat timing
 ------------------------------
@@ -193,11 +195,17 @@ With a notch corner 10 um further south-west (an outline file of
 and an outline file of three numbers stopped it with ``expected width,
 height, notch x and notch y in um``.
 
+Read back into OpenROAD with the kit's technology LEF, the abstract gave one
+master and no warning::
+
+    master bismite_tdr type BLOCK 179.82 x 149.85 um, 1011 terms, 40 obstruction boxes
+    pin shapes inside the notch: 0
+
 Not run
 -------
 
-The models were not read into a top-level timing run, the abstract was not
-read by a placer or router beside a neighbour, and the hand-off netlist was
+The models were not read into a top-level timing run, the abstract was read
+back alone but not placed or routed beside a neighbour, and the hand-off netlist was
 not simulated (the sign-off command's gate-level runs use the flow's own
 final netlist). The SPEF comes from OpenRCX with the platform's rules, not
 from the sign-off command's extraction, and it read the ``s_axi_wdata[8]``
