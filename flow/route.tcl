@@ -38,8 +38,11 @@ if {$tns_percent > 0} {
     repair_timing -setup -setup_margin 30 -repair_tns $tns_percent -verbose
     sta::set_crpr_enabled 1
 }
+# Hold repair leaves 10 ps here. With 5 ps, the routed and extracted wires of 0e553c5 left the port
+# path from s_axi_wdata[8] 2.3 ps at FF, and its cells were already the slowest flavour, so the ECO
+# stage's swaps could not add to it.
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-    with_port_buffers_free {repair_hold 5}
+    with_port_buffers_free {repair_hold 10}
 }
 global_route -start_incremental
 detailed_placement
