@@ -48,7 +48,8 @@ also cover 5% of the clock tree path arcs (about 20 ps at the slow corner and
 14 ps at the fast one), because the block's own timing derates its clock
 tree and the models do not. At ``s_axi_wdata[8]`` the fast model asks for
 the data 191.1 ps after the clock edge at the pin, where the block's flat
-timing with derates and uncertainty asks for 213.4 ps
+timing with derates and uncertainty asks for 213.4 ps, on the views of the
+layout of 0e553c5
 (:doc:`../runs/handoff_views`).
 
 The abstract is obstructed over the L only, on every layer from the wells to

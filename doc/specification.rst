@@ -374,6 +374,9 @@ route the resizer still chose none of them (:doc:`../runs/route_third`): its
 buffer pruning kept ``BUFx2_ASAP7_75t_R`` as the hold buffer. Hold repair now
 runs with the pruning off, and on the fourth route 3,009 of its 3,018 hold
 buffers at global route are delay cells (:doc:`../runs/route_fourth`).
+Hold repair at global route leaves 10 ps of slack, because the extracted
+wires took up to 2.6 ps off a port path that had been repaired to 5 ps, and
+no swap could add delay there afterwards (:doc:`../runs/hold_margin`).
 
 The last misses on the routed database are mended by threshold-voltage
 swaps, which keep every pin and wire where it was, since the kit's three

@@ -201,6 +201,28 @@ master and no warning::
     master bismite_tdr type BLOCK 179.82 x 149.85 um, 1011 terms, 40 obstruction boxes
     pin shapes inside the notch: 0
 
+Views of rel5
+-------------
+
+The same target of b87332d, run at 03:45 UTC on the build folder of rel5
+(e35a473, :doc:`hold_margin`), passed its notch check and wrote models whose
+arcs lie within a few ps of rel4's::
+
+    handoff: 20 obstructions cut to the L (width, height, notch x and y: 179.820 149.850 107.892 89.910 um)
+    notch from (107.892, 89.91) to (179.82, 149.85) um: 0 shapes
+    build/flow/handoff/bismite_tdr_fast.lib
+    clock      arc                     pins  smallest ps at                        largest ps at
+    -          max_clock_tree_path        2        230.2 axi_clk                        286.0 clk
+    -          min_clock_tree_path        2        201.9 clk                            222.9 axi_clk
+    axi_clk    hold_rising               44        134.7 s_axi_wdata[14]                175.4 scan_in[15]
+    axi_clk    rising_edge               40        283.6 s_axi_awready                  310.8 s_axi_rdata[28]
+    axi_clk    setup_rising              45       -193.8 axi_rst_n                      -61.6 s_axi_wvalid
+    clk        hold_rising              358        121.3 ret_data[103]                  191.1 scan_in[5]
+    clk        rising_edge              537        290.9 tex_data[369]                  372.7 tex_data[221]
+    clk        setup_rising             359       -208.2 rst_n                          -19.4 ret_slot[8]
+
+The comparisons above with flat timing were made on rel4's views only.
+
 Not run
 -------
 

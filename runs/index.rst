@@ -306,3 +306,22 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 179.82 x 149.85 (abstract)
+   * - :doc:`hold_margin` (trial)
+     - e35a473's global route stage on rel4's clock tree database
+     - global route, repaired
+     - +0.0026
+     - 0
+     - +0.0092 (FF)
+     - 0
+     - n/a
+     - 10,319 (cells)
+   * - :doc:`hold_margin` (rel5)
+     - e35a473 in a clean clone, from an empty build folder
+     - whole sign-off: SIGNOFF PASS (29 passed, planted faults included),
+       every own check passing
+     - +0.0192 (extracted)
+     - 0
+     - +0.0035 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,319 (cells)
