@@ -148,9 +148,16 @@ queues, whose capture clock arrives 60 ps after its launch clock at FF::
      3.54   slack (MET)
 
 The ECO stage left it as the one endpoint under its 6 ps margin. Its only
-cell that a swap could slow, the SL buffer ``place6292``, drives 37 fF to
-other endpoints too, and why the swap was refused (most likely the 20 ps
-setup floor on one of those) was not examined. ``signoff run --record``
+cell that a swap could slow is the SL buffer ``place6292``, which drives 28
+loads. A scratch session on the final database and SPEF, with the stage's
+own procedures, made that swap::
+
+    before: BUFx10_ASAP7_75t_SL swappable 1, setup through 35.86, hold at endpoint 3.54
+    after: BUFx10_ASAP7_75t_L, setup through 27.00, hold at endpoint 4.44
+
+So the 20 ps setup floor would not have stopped it, and it gains 0.9 ps.
+Why the stage did not make it, in its own session on its own extraction,
+was not examined. ``signoff run --record``
 wrote ``runs/signoff.csv`` from this run.
 
 .. image:: img/release_e35a473.png
