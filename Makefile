@@ -11,7 +11,7 @@ help:
 	@echo "make model-test the reference model's own tests"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make signoff    every stage from a clean checkout, then the sign-off command"
-	@echo "make handoff    the hand-off views of the final database, and the notch check"
+	@echo "make handoff    the hand-off views of the final database, the notch check and the model check"
 
 -include model/model.mk
 -include model/murphi/murphi.mk

@@ -37,20 +37,35 @@ database.
      - ``bismite_tdr.outline.txt``
    * - arcs of each timing model, by clock and kind
      - ``bismite_tdr.arcs.txt``
+   * - the models against the block's flat timing, by interface
+     - ``bismite_tdr.model_check.txt``
 
 Each Liberty model is written in an OpenROAD session with only its own corner
 loaded, because with several corners loaded the fast model takes the slow
 clock-to-output and hides hold misses at the top. The models' arcs start at
 the pins, with no driving cell ahead of the clock ports. They carry no
-on-chip variation derate and no clock uncertainty, so the top must apply
-its own to the paths through the block's pins. Its hold margin there must
-also cover 5% of the clock tree path arcs (about 20 ps at the slow corner and
-14 ps at the fast one), because the block's own timing derates its clock
-tree and the models do not. At ``s_axi_wdata[8]`` the fast model asks for
-the data 191.1 ps after the clock edge at the pin, where the block's flat
-timing with derates and uncertainty asks for 213.4 ps, on the views of the
-layout of 0e553c5
-(:doc:`../runs/handoff_views`).
+on-chip variation derate and no clock uncertainty: ``write_timing_model``
+keeps neither. A top that reads them must therefore:
+
+* set the block's derates (0.95 early, 1.05 late, on cell and net delays)
+  on the model's arcs too, and its own clock uncertainty;
+* keep 35 ps of setup margin and 40 ps of hold margin at the block's pins
+  beyond that, because the models' setup and hold arcs hold the block's
+  clock tree and input paths underated, and one clock-to-output table
+  serves both checks;
+* bound the resets to the pins itself: the block's bound of one core period
+  from ``rst_n`` and ``axi_rst_n``, which ignores clock latency, is not in
+  the models, and the reset's path inside the block takes up to 483.7 ps at
+  the slow corner.
+
+``make handoff`` checks the margins: it times a one-instance top around each
+model against the block's flat timing at every port, with the block's port
+budgets, and fails where the model shows more than 35 ps of setup slack or
+40 ps of hold slack that the block does not have. On the views of e35a473
+the largest such gaps were 33.9 ps (setup, ``s_axi_wvalid``, slow corner)
+and 39.8 ps (hold, ``ret_data[147]``, slow corner)
+(:doc:`../runs/handoff_views`, "The models against flat timing at every
+port").
 
 The abstract is obstructed over the L only, on every layer from the wells to
 ``Pad``, and the notch is free for the neighbour. ``make handoff`` checks

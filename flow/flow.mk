@@ -170,3 +170,23 @@ handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) tools/notch_clear.py $(FLOW_BUILD)/handoff/bismite_tdr.gds $(FLOW_BUILD)/handoff/bismite_tdr.outline.txt
 	python3 tools/liberty_arcs.py $(FLOW_BUILD)/handoff/bismite_tdr_slow.lib \
 	    $(FLOW_BUILD)/handoff/bismite_tdr_fast.lib | tee $(FLOW_BUILD)/handoff/bismite_tdr.arcs.txt
+	$(MAKE) --no-print-directory handoff-check
+
+# The timing models against the block's flat timing at its own port budgets, one corner a session
+# A top that reads the models and sets the block's derates on them must keep these margins at the
+# block's pins (tools/model_compare.py). The resets' bound of one core period, which ignores clock
+# latency, is not carried by a model.
+HANDOFF_SETUP_MARGIN = 35
+HANDOFF_HOLD_MARGIN = 40
+.PHONY: handoff-check
+handoff-check:
+	python3 tools/model_top.py $(FLOW_BUILD)/handoff/bismite_tdr.v $(FLOW_BUILD)/handoff/bismite_tdr_top.v
+	@set -o pipefail; for corner in slow fast; do for check in flat model; do \
+	    HANDOFF_CHECK=$$check HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/handoff_check.tcl > $(FLOW_LOGS)/handoff_check_$${check}_$$corner.log 2>&1 || \
+	    { tail -n 20 $(FLOW_LOGS)/handoff_check_$${check}_$$corner.log; exit 1; }; \
+	done; done
+	@set -o pipefail; python3 tools/model_compare.py --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN) \
+	    --not-carried rst_n --not-carried axi_rst_n \
+	    $(foreach corner,slow fast,$(FLOW_BUILD)/handoff/check_flat_$(corner).txt $(FLOW_BUILD)/handoff/check_model_$(corner).txt) \
+	    | tee $(FLOW_BUILD)/handoff/bismite_tdr.model_check.txt

@@ -65,16 +65,8 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
 
 # One corner's timing model
 set corner $::env(HANDOFF_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
+source $project_root/flow/corner_libraries.tcl
+read_corner_libraries $corner
 read_liberty $flow_build/views/fakeregfile_128x64.lib
 read_db $flow_build/$source_stage.odb
 set ::clock_tree_built 1

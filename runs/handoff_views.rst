@@ -223,12 +223,92 @@ arcs lie within a few ps of rel4's::
 
 The comparisons above with flat timing were made on rel4's views only.
 
+The models against flat timing at every port
+--------------------------------------------
+
+``make handoff-check``, which ``make handoff`` now runs last, times each
+port both ways, one corner a session. It ran on rel5's views on 2026-12-23
+from 04:28 UTC, in a checkout of the commit that added it:
+
+* flat: the final netlist with the hand-off SPEF and the functional SDC, as
+  the block was signed off; each data port's worst setup and hold slack over
+  the paths that start or end at it (``find_timing_paths``), and the
+  arrival of the two registers that ``at_mean_arrival`` chose as the port
+  budgets' reference (``clk``: 408.91 ps late and 349.43 ps early at the
+  slow corner, 256.50 and 223.19 at the fast one);
+* model: a one-instance top around the corner's model
+  (``tools/model_top.py`` writes it from the hand-off netlist's ports), read
+  with the kit's technology LEF and the hand-off abstract, under the same
+  functional SDC without its derates, each port budget moved by that
+  reference arrival (late for the setup check, early for the hold check, as
+  OpenSTA took them at ``tex_data[0]``), so that each port's outside path is
+  the flat one; then again with the block's 5% derates set at the top on
+  every cell and net, the model's arcs included ("derated").
+
+A port's gap is the model's slack less the flat slack, so a positive gap is
+slack that the model shows and the block does not have. Largest gaps of
+the derated pass (``bismite_tdr.model_check.txt``, which lists the pass
+without derates too)::
+
+    corner check pass     interface  pins   ports largest gap ps  at port
+    slow   hold  derated  desc_*     input     65          31.41  desc_data[2]
+    slow   hold  derated  ret_*      input    277          39.81  ret_data[147]
+    slow   hold  derated  s_axi_*    input     43          30.46  s_axi_wdata[12]
+    slow   hold  derated  s_axi_*    output    39          14.09  s_axi_bvalid
+    slow   hold  derated  scan_*     input     16          34.11  scan_in[9]
+    slow   hold  derated  tex_*      output   520          25.61  tex_data[505]
+    slow   setup derated  ret_*      input    277          31.03  ret_data[147]
+    slow   setup derated  s_axi_*    input     43          33.89  s_axi_wvalid
+    slow   setup derated  tex_*      output   520           9.54  tex_valid
+    fast   hold  derated  ret_*      input    277          20.12  ret_data[147]
+    fast   hold  derated  tex_*      output   520          17.40  tex_data[505]
+    fast   setup derated  ret_*      input    277          23.37  ret_data[147]
+    fast   setup derated  tex_*      output   520           0.25  tex_valid
+    model_compare: PASS, every derated gap within 35 ps (setup) and 40 ps (hold)
+
+Without the derates at the top the gaps reach 54.5 ps (slow hold at
+``tex_data[221]``) and 37.9 ps (slow setup at ``tex_valid``). With them, the
+outputs' setup gaps fall to 10 ps or less, since a clock-to-output arc is a
+cell delay that the top's late derate scales; the inputs keep 20 to 34 ps of
+setup gap and 15 to 40 ps of hold gap, since a setup or hold arc is a check
+that ``-cell_delay`` derates leave alone, and it holds the block's clock
+tree and input paths underated. Outputs keep up to 25.6 ps of hold gap, since
+one clock-to-output table serves the top's setup and hold checks alike.
+
+So a top that reads the models must set the block's derates on them and
+keep 35 ps of setup margin and 40 ps of hold margin at the block's pins;
+the check fails where a gap exceeds either. This replaces the estimate
+above, made at one pin of rel4's views, which counted 5% of the clock tree
+path arcs. The 22 ports that feed nothing (the low address bits and the
+unused write data and strobe bits of the AXI4-Lite port) and the two
+constant response bits have no constrained path on either side and are
+not judged.
+
+The resets' bound of one core period (``set_max_delay -ignore_clock_latency``
+from ``rst_n`` and ``axi_rst_n``) is not carried by a model: their setup arcs
+hold the clock latency that the bound ignores, and the top's slack there is
+355.6 ps (``rst_n``) and 384.7 ps (``axi_rst_n``) larger than the block's
+(456.3 and 453.3 ps of slack at the slow corner, so each reset's path
+inside the block takes up to 480.7 and 483.7 ps).
+The check lists them apart (``--not-carried``) and does not judge them; a
+top bounds its reset to the pins itself.
+
+The check was seen to fail: with a setup margin of 30 ps (9 findings, the
+first ``slow derated setup: ret_data[157] gap 30.81 ps over 30``); with
+``--not-carried rst``, a name that matches no port (``--not-carried rst
+matches no port``, and the ``rst_n`` gap judged); on a first version that
+kept the supply ports (``slow model: VDD only in the flat timing``); and on a
+flat output whose numbers ran together (``can't read: flat axi_rst_n
+input453.31Inf``). The target took 8 minutes on rel5's build.
+
 Not run
 -------
 
-The models were not read into a top-level timing run, the abstract was read
-back alone but not placed or routed beside a neighbour, and the hand-off netlist was
-not simulated (the sign-off command's gate-level runs use the flow's own
-final netlist). The SPEF comes from OpenRCX with the platform's rules, not
+The models were read into a one-instance top only (above), not into a top
+with a neighbour; the abstract was read back alone and under that top, but
+not placed or routed beside a neighbour. The hand-off netlist was not
+simulated; it equals the flow's final netlist (``6_final.v``, which the
+sign-off command's gate-level runs read) line for line but for 306,128
+filler instances with no connections (``diff`` of rel5's two files). The SPEF comes from OpenRCX with the platform's rules, not
 from the sign-off command's extraction, and it read the ``s_axi_wdata[8]``
 hold path 0.8 ps tighter.
