@@ -156,37 +156,43 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Hand-off views of the final database
-# Each corner's Liberty model comes from a session of its own.
+# Each corner's Liberty model comes from a session of its own, in each sign-off mode.
+HANDOFF_MODES = func scan_shift scan_capture
+HANDOFF_MODEL = $(FLOW_BUILD)/handoff/bismite_tdr$(if $(filter-out func,$(1)),_$(1))_$(2).lib
 .PHONY: handoff
 handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	$(call FLOW_STAGE,handoff,handoff)
-	@set -o pipefail; for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff_$$corner.log || exit 1; \
+	@set -o pipefail; for mode in $(filter-out func,$(HANDOFF_MODES)); do \
+	    HANDOFF_MODE=$$mode FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff_$$mode.log || exit 1; \
 	done
+	@set -o pipefail; for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff_$${mode}_$$corner.log || exit 1; \
+	done; done
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff/bismite_tdr.gds
 	cp $(FLOW_BUILD)/bumps.txt $(FLOW_BUILD)/handoff/bismite_tdr.bumps.txt
 	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/handoff/bismite_tdr.scan_chains.txt
 	$(PYTHON_EXE) tools/notch_clear.py $(FLOW_BUILD)/handoff/bismite_tdr.gds $(FLOW_BUILD)/handoff/bismite_tdr.outline.txt
-	python3 tools/liberty_arcs.py $(FLOW_BUILD)/handoff/bismite_tdr_slow.lib \
-	    $(FLOW_BUILD)/handoff/bismite_tdr_fast.lib | tee $(FLOW_BUILD)/handoff/bismite_tdr.arcs.txt
+	python3 tools/liberty_arcs.py $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(call HANDOFF_MODEL,$(mode),$(corner)))) \
+	    | tee $(FLOW_BUILD)/handoff/bismite_tdr.arcs.txt
 	$(MAKE) --no-print-directory handoff-check
 
-# The timing models against the block's flat timing at its own port budgets, one corner a session
-# A top that reads the models and sets the block's derates on them must keep these margins at the
-# block's pins (tools/model_compare.py). The resets' bound of one core period, which ignores clock
-# latency, is not carried by a model.
+# The timing models against the block's flat timing at its own port budgets, one corner and mode a
+# session. A top that reads the models and sets the block's derates on them must keep these margins
+# at the block's pins (tools/model_compare.py). The resets' bound of one core period, which ignores
+# clock latency, is not carried by a model.
 HANDOFF_SETUP_MARGIN = 35
 HANDOFF_HOLD_MARGIN = 40
 .PHONY: handoff-check
 handoff-check:
 	python3 tools/model_top.py $(FLOW_BUILD)/handoff/bismite_tdr.v $(FLOW_BUILD)/handoff/bismite_tdr_top.v
-	@set -o pipefail; for corner in slow fast; do for check in flat model; do \
-	    HANDOFF_CHECK=$$check HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	    $(OPENROAD_RUN) flow/handoff_check.tcl > $(FLOW_LOGS)/handoff_check_$${check}_$$corner.log 2>&1 || \
-	    { tail -n 20 $(FLOW_LOGS)/handoff_check_$${check}_$$corner.log; exit 1; }; \
-	done; done
+	@set -o pipefail; for mode in $(HANDOFF_MODES); do for corner in slow fast; do for check in flat model; do \
+	    log=$(FLOW_LOGS)/handoff_check_$${check}_$${mode}_$$corner.log; \
+	    HANDOFF_CHECK=$$check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    $(OPENROAD_RUN) flow/handoff_check.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done; done; done
 	@set -o pipefail; python3 tools/model_compare.py --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN) \
 	    --not-carried rst_n --not-carried axi_rst_n \
-	    $(foreach corner,slow fast,$(FLOW_BUILD)/handoff/check_flat_$(corner).txt $(FLOW_BUILD)/handoff/check_model_$(corner).txt) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(FLOW_BUILD)/handoff/check_flat_$(mode)_$(corner).txt $(FLOW_BUILD)/handoff/check_model_$(mode)_$(corner).txt)) \
 	    | tee $(FLOW_BUILD)/handoff/bismite_tdr.model_check.txt

@@ -1,18 +1,30 @@
 # Hand-off views of the final database: netlist, abstract LEF, SPEF, SDC, and a Liberty timing model
 # With HANDOFF_CORNER set, the session loads that corner's libraries alone and writes its Liberty
 # model. With several corners loaded, the fast model takes the slow clock-to-output.
+# HANDOFF_MODE names the sign-off mode whose constraints the session reads (func when unset). In
+# func the views take the names without a mode; in the scan modes a session writes only that mode's
+# SDC, or with a corner its model, each named with the mode.
 set project_root [file normalize [file dirname [info script]]/..]
 set flow_build $::env(FLOW_BUILD)
 set handoff $flow_build/handoff
 file mkdir $handoff
 set source_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+if {$mode ni {func scan_shift scan_capture}} {
+    error "handoff: HANDOFF_MODE is func, scan_shift or scan_capture, not $mode"
+}
+set name [expr {$mode eq "func" ? "bismite_tdr" : "bismite_tdr_$mode"}]
 
 if {![info exists ::env(HANDOFF_CORNER)]} {
     source $project_root/flow/common.tcl
     load_stage $source_stage
     set ::clock_tree_built 1
-    source $project_root/constraints/func.sdc
+    source $project_root/constraints/$mode.sdc
     set_propagated_clock [all_clocks]
+    if {$mode ne "func"} {
+        write_sdc -no_timestamp $handoff/$name.sdc
+        exit
+    }
 
     # Netlist and abstract
     write_verilog $handoff/bismite_tdr.v
@@ -78,7 +90,7 @@ set ::clock_tree_built 1
 # set_driving_cell is a no-op while the SDC is read.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-source $project_root/constraints/func.sdc
+source $project_root/constraints/$mode.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
@@ -89,4 +101,4 @@ if {[file exists $handoff/bismite_tdr.spef]} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
 }
-write_timing_model -library_name bismite_tdr_$corner $handoff/bismite_tdr_$corner.lib
+write_timing_model -library_name ${name}_$corner $handoff/${name}_$corner.lib

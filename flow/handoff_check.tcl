@@ -1,6 +1,6 @@
-# Hand-off timing models against the block's flat timing, one corner a session
-# HANDOFF_CHECK=flat times the final netlist with the hand-off parasitics and the functional SDC, as
-# the block was signed off, and writes each port's worst setup and hold slack, with the arrival of
+# Hand-off timing models against the block's flat timing, one corner and mode a session
+# HANDOFF_CHECK=flat times the final netlist with the hand-off parasitics and the SDC of the mode
+# that HANDOFF_MODE names, as the block was signed off, and writes each port's worst setup and hold slack, with the arrival of
 # the registers that the port budgets count from (at_mean_arrival's reference pins).
 # HANDOFF_CHECK=model times a one-instance top around the corner's Liberty model, with the same
 # clocks, uncertainty, drivers, loads and budgets, the budgets moved by those reference arrivals so
@@ -12,6 +12,11 @@ set flow_build $::env(FLOW_BUILD)
 set handoff $flow_build/handoff
 set corner $::env(HANDOFF_CORNER)
 set check $::env(HANDOFF_CHECK)
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func scan_shift scan_capture}} {
+    error "handoff_check: HANDOFF_MODE is func, scan_shift or scan_capture, not $mode"
+}
+set model [expr {$mode eq "func" ? "bismite_tdr_$corner" : "bismite_tdr_${mode}_$corner"}]
 source $project_root/flow/corner_libraries.tcl
 read_corner_libraries $corner
 set clocks {clk axi_clk}
@@ -53,11 +58,11 @@ if {$check eq "flat"} {
     read_liberty $flow_build/views/fakeregfile_128x64.lib
     read_db $flow_build/6_final.odb
     set ::clock_tree_built 1
-    source $project_root/constraints/func.sdc
+    source $project_root/constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $handoff/bismite_tdr.spef
-    set file [open $handoff/check_flat_$corner.txt w]
-    puts $file "# flat timing of the final netlist, $corner corner, functional mode (flow/handoff_check.tcl)"
+    set file [open $handoff/check_flat_${mode}_$corner.txt w]
+    puts $file "# flat timing of the final netlist, $corner corner, $mode mode (flow/handoff_check.tcl)"
     foreach clock $clocks {
         set chosen [array names ::clock_arrival::chosen $clock,*]
         if {[llength $chosen] != 1} {
@@ -77,7 +82,7 @@ if {$check ne "model"} {
 }
 
 # The flat session's reference arrivals
-set file [open $handoff/check_flat_$corner.txt]
+set file [open $handoff/check_flat_${mode}_$corner.txt]
 foreach line [split [read $file] "\n"] {
     if {[lindex $line 0] eq "reference"} {
         lassign $line - clock late early
@@ -88,14 +93,14 @@ foreach line [split [read $file] "\n"] {
 close $file
 foreach clock $clocks {
     if {![info exists arrival($clock,max)]} {
-        error "handoff_check: no reference arrival for $clock in check_flat_$corner.txt"
+        error "handoff_check: no reference arrival for $clock in check_flat_${mode}_$corner.txt"
     }
 }
 
 # The kit's technology and the block's abstract, which OpenROAD needs to link the top
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $handoff/bismite_tdr.lef
-read_liberty $handoff/bismite_tdr_$corner.lib
+read_liberty $handoff/$model.lib
 read_verilog $handoff/bismite_tdr_top.v
 link_design bismite_tdr_top
 set ::clock_tree_built 1
@@ -131,10 +136,10 @@ proc shifted {command sign arguments} {
 }
 proc set_input_delay {args} { shifted sdc_set_input_delay 1 $args }
 proc set_output_delay {args} { shifted sdc_set_output_delay -1 $args }
-# The functional SDC without its derates, which the top's second pass sets
+# The mode's SDC without its derates, which the top's second pass sets
 rename set_timing_derate sdc_set_timing_derate
 proc set_timing_derate {args} {}
-source $project_root/constraints/func.sdc
+source $project_root/constraints/$mode.sdc
 rename set_timing_derate {}
 rename sdc_set_timing_derate set_timing_derate
 rename set_input_delay {}
@@ -147,8 +152,8 @@ foreach clock $clocks {
               $arrival($clock,max) $arrival($clock,min)]
 }
 
-set file [open $handoff/check_model_$corner.txt w]
-puts $file "# the $corner model in a one-instance top, functional mode (flow/handoff_check.tcl)"
+set file [open $handoff/check_model_${mode}_$corner.txt w]
+puts $file "# the $corner model in a one-instance top, $mode mode (flow/handoff_check.tcl)"
 port_slacks $file model
 # The block's derates, set at the top on every cell and net, the model's arcs included
 set_timing_derate -early 0.95 -cell_delay

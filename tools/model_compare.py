@@ -3,12 +3,12 @@
 
 Usage: model_compare.py --setup-margin PS --hold-margin PS [--not-carried PORT ...] FLAT MODEL [FLAT MODEL ...]
 
-Each FLAT and MODEL pair is one corner's output of flow/handoff_check.tcl: lines
+Each FLAT and MODEL pair is one corner's and mode's output of flow/handoff_check.tcl: lines
 'flat PORT DIRECTION SETUP HOLD' and 'model PORT DIRECTION SETUP HOLD' (the top with the block's
 uncertainty) and 'derated PORT DIRECTION SETUP HOLD' (the block's derates set at the top too), in
 ps, INF where no path is constrained. A port's gap is the model's slack less the flat slack: a positive gap is slack that
 the model shows and the block does not have. The listing gives each interface's largest gap, by
-corner, check and pass. It fails where a port is missing from either side, where one side
+corner, mode, check and pass. It fails where a port is missing from either side, where one side
 constrains a check that the other does not, on a line it can't read, or where the derated pass's
 gap exceeds the setup or hold margin at any port: a top that sets the block's derates must hold that
 much margin at the block's pins. A port named with --not-carried has a bound in the block that the
@@ -31,7 +31,8 @@ def interface(port):
 
 
 def read(path, labels):
-    """{label: {port: (setup, hold)}} with None for INF, and the corner named in the header."""
+    """{label: {port: (setup, hold, direction)}} with None for INF, and the corner and mode that the
+    header names."""
     table = {label: {} for label in labels}
     corner = None
     with open(path) as file:
@@ -40,9 +41,9 @@ def read(path, labels):
             if not words:
                 continue
             if words[0] == "#":
-                found = re.search(r"(slow|fast) (corner|model)", line)
+                found = re.search(r"(slow|fast) (corner|model).*, (func|scan_shift|scan_capture) mode", line)
                 if found:
-                    corner = found.group(1)
+                    corner = found.group(1), found.group(3)
                 continue
             if words[0] == "reference":
                 continue
@@ -64,7 +65,7 @@ def read(path, labels):
         if not table[label]:
             raise SystemExit(f"model_compare: {path}: no '{label}' lines")
     if corner is None:
-        raise SystemExit(f"model_compare: {path}: no corner in the header")
+        raise SystemExit(f"model_compare: {path}: no corner and mode in the header")
     return corner, table
 
 
@@ -80,17 +81,19 @@ def main():
     margins = {"setup": options.setup_margin, "hold": options.hold_margin}
     failures = []
     seen = set()
-    print(f"{'corner':6} {'check':5} {'pass':8} {'interface':10} {'pins':6} {'ports':>5} {'largest gap ps':>14}  at port")
+    print(f"{'corner':6} {'mode':12} {'check':5} {'pass':8} {'interface':10} {'pins':6} {'ports':>5} "
+          f"{'largest gap ps':>14}  at port")
     for flat_path, model_path in zip(options.files[0::2], options.files[1::2]):
         corner, flat = read(flat_path, ["flat"])
         model_corner, model = read(model_path, ["model", "derated"])
         if corner != model_corner:
-            raise SystemExit(f"model_compare: {flat_path} is the {corner} corner, {model_path} the {model_corner}")
+            raise SystemExit(f"model_compare: {flat_path} is {corner}, {model_path} {model_corner}")
+        corner, mode = corner
         flat = flat["flat"]
         for label in ("model", "derated"):
             ports = model[label]
             for port in sorted(set(flat) ^ set(ports)):
-                failures.append(f"{corner} {label}: {port} only in {'the flat' if port in flat else 'the model'} timing")
+                failures.append(f"{corner} {mode} {label}: {port} only in {'the flat' if port in flat else 'the model'} timing")
             worst = defaultdict(lambda: None)
             counts = defaultdict(int)
             for port in sorted(set(flat) & set(ports)):
@@ -100,7 +103,7 @@ def main():
                     ours, theirs = flat[port][index], ports[port][index]
                     if (ours is None) != (theirs is None):
                         side = "flat" if theirs is None else "model"
-                        failures.append(f"{corner} {label} {check}: {port} is constrained in the {side} timing only")
+                        failures.append(f"{corner} {mode} {label} {check}: {port} is constrained in the {side} timing only")
                         continue
                     if ours is None:
                         continue
@@ -110,10 +113,10 @@ def main():
                     if worst[key] is None or gap > worst[key][0]:
                         worst[key] = (gap, port)
                     if carried and label == "derated" and gap > margins[check]:
-                        failures.append(f"{corner} derated {check}: {port} gap {gap:.2f} ps over {margins[check]:g}")
+                        failures.append(f"{corner} {mode} derated {check}: {port} gap {gap:.2f} ps over {margins[check]:g}")
             for key in sorted(worst):
                 gap, port = worst[key]
-                print(f"{corner:6} {key[0]:5} {label:8} {key[1]:10} {key[2]:6} {counts[key]:5} {gap:14.2f}  {port}")
+                print(f"{corner:6} {mode:12} {key[0]:5} {label:8} {key[1]:10} {key[2]:6} {counts[key]:5} {gap:14.2f}  {port}")
     for port in options.not_carried:
         if port not in seen:
             failures.append(f"--not-carried {port} matches no port")
