@@ -21,14 +21,19 @@ database.
      - ``bismite_tdr.gds``
    * - abstract
      - ``bismite_tdr.lef``
-   * - timing models, one per corner
+   * - timing models, one per corner, functional mode
      - ``bismite_tdr_slow.lib``, ``bismite_tdr_fast.lib``
+   * - timing models, one per corner, scan modes
+     - ``bismite_tdr_scan_shift_slow.lib``, ``bismite_tdr_scan_shift_fast.lib``,
+       ``bismite_tdr_scan_capture_slow.lib``, ``bismite_tdr_scan_capture_fast.lib``
    * - netlist with scan
      - ``bismite_tdr.v``
    * - parasitics
      - ``bismite_tdr.spef``
    * - constraints, functional mode
      - ``bismite_tdr.sdc``
+   * - constraints, scan modes
+     - ``bismite_tdr_scan_shift.sdc``, ``bismite_tdr_scan_capture.sdc``
    * - bumps that feed the block
      - ``bismite_tdr.bumps.txt``
    * - scan chains, in shift order
@@ -42,7 +47,12 @@ database.
 
 Each Liberty model is written in an OpenROAD session with only its own corner
 loaded, because with several corners loaded the fast model takes the slow
-clock-to-output and hides hold misses at the top. The models' arcs start at
+clock-to-output and hides hold misses at the top. There is one for each
+sign-off mode. The SDC files are the sign-off's own. In ``scan_shift``, which
+holds ``scan_en`` at 1, OpenSTA passes no clock edge through the clock gates
+and leaves every register behind one untimed, so that mode's models are
+written with ``scan_en`` free: they time the shift paths and the functional
+paths at the shift clock, a superset of the mode's. The models' arcs start at
 the pins, with no driving cell ahead of the clock ports. They carry no
 on-chip variation derate and no clock uncertainty: ``write_timing_model``
 keeps neither. A top that reads them must therefore:

@@ -3,7 +3,8 @@
 # model. With several corners loaded, the fast model takes the slow clock-to-output.
 # HANDOFF_MODE names the sign-off mode whose constraints the session reads (func when unset). In
 # func the views take the names without a mode; in the scan modes a session writes only that mode's
-# SDC, or with a corner its model, each named with the mode.
+# SDC, or with a corner its model, each named with the mode. The SDC is the sign-off's; the scan_shift
+# model is written with scan_en free (read_mode_constraints in flow/handoff_common.tcl).
 set project_root [file normalize [file dirname [info script]]/..]
 set flow_build $::env(FLOW_BUILD)
 set handoff $flow_build/handoff
@@ -77,7 +78,7 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
 
 # One corner's timing model
 set corner $::env(HANDOFF_CORNER)
-source $project_root/flow/corner_libraries.tcl
+source $project_root/flow/handoff_common.tcl
 read_corner_libraries $corner
 read_liberty $flow_build/views/fakeregfile_128x64.lib
 read_db $flow_build/$source_stage.odb
@@ -90,7 +91,7 @@ set ::clock_tree_built 1
 # set_driving_cell is a no-op while the SDC is read.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-source $project_root/constraints/$mode.sdc
+read_mode_constraints $mode
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

@@ -1,6 +1,7 @@
 # Hand-off timing models against the block's flat timing, one corner and mode a session
 # HANDOFF_CHECK=flat times the final netlist with the hand-off parasitics and the SDC of the mode
-# that HANDOFF_MODE names, as the block was signed off, and writes each port's worst setup and hold slack, with the arrival of
+# that HANDOFF_MODE names, as the block was signed off (in scan_shift with scan_en free, as the
+# model was written), and writes each port's worst setup and hold slack, with the arrival of
 # the registers that the port budgets count from (at_mean_arrival's reference pins).
 # HANDOFF_CHECK=model times a one-instance top around the corner's Liberty model, with the same
 # clocks, uncertainty, drivers, loads and budgets, the budgets moved by those reference arrivals so
@@ -17,7 +18,7 @@ if {$mode ni {func scan_shift scan_capture}} {
     error "handoff_check: HANDOFF_MODE is func, scan_shift or scan_capture, not $mode"
 }
 set model [expr {$mode eq "func" ? "bismite_tdr_$corner" : "bismite_tdr_${mode}_$corner"}]
-source $project_root/flow/corner_libraries.tcl
+source $project_root/flow/handoff_common.tcl
 read_corner_libraries $corner
 set clocks {clk axi_clk}
 
@@ -58,7 +59,7 @@ if {$check eq "flat"} {
     read_liberty $flow_build/views/fakeregfile_128x64.lib
     read_db $flow_build/6_final.odb
     set ::clock_tree_built 1
-    source $project_root/constraints/$mode.sdc
+    read_mode_constraints $mode
     set_propagated_clock [all_clocks]
     read_spef $handoff/bismite_tdr.spef
     set file [open $handoff/check_flat_${mode}_$corner.txt w]
@@ -139,7 +140,7 @@ proc set_output_delay {args} { shifted sdc_set_output_delay -1 $args }
 # The mode's SDC without its derates, which the top's second pass sets
 rename set_timing_derate sdc_set_timing_derate
 proc set_timing_derate {args} {}
-source $project_root/constraints/$mode.sdc
+read_mode_constraints $mode
 rename set_timing_derate {}
 rename sdc_set_timing_derate set_timing_derate
 rename set_input_delay {}
