@@ -15,15 +15,17 @@ proc read_corner_libraries {corner} {
     }
 }
 
-# A sign-off mode's constraints, as a timing model needs them
+# A sign-off mode's constraints, as a timing model needs them, read at the global level as the SDC
+# files expect
 # In scan_shift, scan_en is left free. The mode holds it at 1, and OpenSTA then passes no clock edge
 # through a clock gate (ICGx1, whose SE it reaches), so every register behind a gate goes untimed:
-# on rel5's layout, tex_data and nine of the sixteen scan_in and scan_out ports had no constrained
-# path, and a model written so has no arcs there. With scan_en free, the shift paths are timed, and
-# so are the functional ones, at the shift clock: a superset of the mode's paths.
+# on rel5's layout, the 519 tex_data and tex_slot outputs, 9 of the 16 scan_in ports and 7 of the
+# 16 scan_out ports had no constrained path, and a model written so has no arcs there. With scan_en
+# free, the shift paths are timed, and so are the functional ones, at the shift clock: a superset
+# of the mode's paths.
 proc read_mode_constraints {mode} {
     if {$mode ne "scan_shift"} {
-        source $::project_root/constraints/$mode.sdc
+        uplevel #0 [list source $::project_root/constraints/$mode.sdc]
         return
     }
     set ::handoff_scan_en_dropped 0
@@ -39,7 +41,7 @@ proc read_mode_constraints {mode} {
         }
         if {[llength $kept]} { ::sdc_set_case_analysis $value $kept }
     }
-    source $::project_root/constraints/$mode.sdc
+    uplevel #0 [list source $::project_root/constraints/$mode.sdc]
     rename ::set_case_analysis {}
     rename ::sdc_set_case_analysis ::set_case_analysis
     if {!$::handoff_scan_en_dropped} {
