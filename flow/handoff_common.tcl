@@ -22,7 +22,9 @@ proc read_corner_libraries {corner} {
 # on rel5's layout, the 519 tex_data and tex_slot outputs, 9 of the 16 scan_in ports and 7 of the
 # 16 scan_out ports had no constrained path, and a model written so has no arcs there. With scan_en
 # free, the shift paths are timed, and so are the functional ones, at the shift clock: a superset
-# of the mode's paths.
+# of the mode's paths. scan_en's own paths are false there, since the mode holds it at 1 throughout
+# (left in, a model's setup arc at scan_en showed 133 ps of slack at the slow corner that the
+# block's flat timing did not have).
 proc read_mode_constraints {mode} {
     if {$mode ne "scan_shift"} {
         uplevel #0 [list source $::project_root/constraints/$mode.sdc]
@@ -47,4 +49,5 @@ proc read_mode_constraints {mode} {
     if {!$::handoff_scan_en_dropped} {
         error "handoff: the scan_shift constraints no longer hold scan_en"
     }
+    set_false_path -from [get_ports scan_en]
 }
