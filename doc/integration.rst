@@ -69,11 +69,12 @@ keeps neither. A top that reads them must therefore:
   the slow corner.
 
 ``make handoff`` checks the margins: it times a one-instance top around each
-model against the block's flat timing at every port, with the block's port
-budgets, and fails where the model shows more than 35 ps of setup slack or
+model, in each mode and corner, against the block's flat timing at every
+port, with the block's port budgets, and fails where the model shows more than 35 ps of setup slack or
 40 ps of hold slack that the block does not have. On the views of e35a473
-the largest such gaps were 33.9 ps (setup, ``s_axi_wvalid``, slow corner)
-and 39.8 ps (hold, ``ret_data[147]``, slow corner)
+the largest such gaps, in every mode, were 33.9 ps (setup,
+``s_axi_wvalid``, slow corner) and 39.8 ps (hold, ``ret_data[147]``, slow
+corner)
 (:doc:`../runs/handoff_views`, "The models against flat timing at every
 port").
 

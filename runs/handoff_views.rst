@@ -301,6 +301,55 @@ kept the supply ports (``slow model: VDD only in the flat timing``); and on a
 flat output whose numbers ran together (``can't read: flat axi_rst_n
 input453.31Inf``). The target took 8 minutes on rel5's build.
 
+Views in the scan modes
+-----------------------
+
+From 26e39e3 on, ``make handoff`` writes the scan modes' SDC (the
+sign-off's own, each from a session with both corners) and a model for
+each corner in each of them, and checks every mode's models. The first
+check of the ``scan_shift`` models found both sides without a constrained
+path at 561 ports: the 512 ``tex_data`` and 7 ``tex_slot`` outputs, 9 of
+the 16 ``scan_in`` ports and 7 of the 16 ``scan_out`` ports, besides the 26
+that feed nothing, are tied to a constant or are held by the mode. The mode holds
+``scan_en`` at 1, which reaches the clock gates' SE pins, and OpenSTA
+passes no clock edge through a clock gate whose SE is held at 1, so every
+register behind a gate went untimed, and the model had 11 clock-to-output
+arcs on ``clk`` where the functional one has 537. The sign-off command
+times those registers (``scan_shift`` setup +94.5 ps at SS in rel5), and
+the flow's own SDC leaves ``scan_en`` free, so the layout is not affected.
+
+So the ``scan_shift`` models are written with ``scan_en`` free
+(``flow/handoff_common.tcl``): the shift paths are timed, and the
+functional paths too, at the shift clock, a superset of the mode's paths.
+With ``scan_en`` free, its own paths were timed as well, and the check
+failed on them (d2af416)::
+
+    FAIL slow scan_shift derated setup: scan_en gap 133.17 ps over 35
+    FAIL fast scan_shift derated setup: scan_en gap 88.00 ps over 35
+    model_compare: FAIL, 2 findings
+
+Since the mode holds ``scan_en`` at 1 throughout, its paths are false in
+those sessions (6fde182). ``make handoff`` of 6fde182 on rel5's build
+folder, in the clone ``/work/release_e`` (05:51 to 06:15 UTC, 24.5 minutes,
+no stage built again), left 26 ports without a path in every mode, wrote
+``scan_shift`` models with 537 clock-to-output arcs on ``clk``, equal in
+count to the functional one's, and passed::
+
+    corner mode         check pass     interface  pins   ports largest gap ps  at port
+    slow   scan_shift   hold  derated  scan_*     input     16          34.11  scan_in[9]
+    slow   scan_shift   hold  derated  scan_*     output    16          22.62  scan_out[1]
+    slow   scan_shift   setup derated  scan_*     input     16          28.49  scan_in[0]
+    slow   scan_shift   setup derated  scan_*     output    16           9.65  scan_out[11]
+    fast   scan_shift   hold  derated  scan_*     input     16          16.48  scan_in[9]
+    fast   scan_shift   setup derated  scan_*     input     16          20.35  scan_in[0]
+    model_compare: PASS, every derated gap within 35 ps (setup) and 40 ps (hold)
+
+In every mode the largest gaps are those of the functional mode, 39.81 ps
+of hold at ``ret_data[147]`` and 33.89 ps of setup at ``s_axi_wvalid``
+(setup in ``scan_shift``: 33.88 ps), both at the slow corner. The
+functional models of that run equal those written before the change byte
+for byte.
+
 Not run
 -------
 
