@@ -306,17 +306,6 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 179.82 x 149.85 (abstract)
-   * - :doc:`handoff_views` (model check)
-     - 6fde182 on rel5's build folder (the database of e35a473)
-     - hand-off views in every mode, and each model against the block's
-       flat timing at every port: largest gaps 33.9 ps (setup) and 39.8 ps
-       (hold), within the 35 and 40 ps that a top must keep
-     - n/a (views only)
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 179.82 x 149.85 (abstract)
    * - :doc:`hold_margin` (trial)
      - e35a473's global route stage on rel4's clock tree database
      - global route, repaired
@@ -336,3 +325,14 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,319 (cells)
+   * - :doc:`handoff_views` (model check)
+     - 6fde182 on rel5's build folder (the database of e35a473)
+     - hand-off views in every mode, and each model against the block's
+       flat timing at every port: largest gaps 33.9 ps (setup) and 39.8 ps
+       (hold), within the 35 and 40 ps that a top must keep
+     - n/a (views only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 179.82 x 149.85 (abstract)
