@@ -165,10 +165,45 @@ wrote ``runs/signoff.csv`` from this run.
 
 The layout of e35a473, M2 to M9 from its streamed GDS.
 
+A second build of e35a473 (rel6)
+--------------------------------
+
+``make signoff`` in a clean clone of 7f11d05, whose flow, constraints and
+RTL are e35a473's (the commits between them change records, the README and
+the hand-off target), at ``/work/release_f``, with ``build/`` a link to the
+empty folder ``/var/cache/rel6_build``, from 04:14 to 06:51 UTC on
+2026-12-23. The hand-off work of the same session ran beside it, one or two
+threads at a time on rel5's build folder, so it took 23 minutes longer than
+rel5. The detailed router went through the same violation counts as rel5's
+(31,210, 6,484, 5,490, 461, 80, 13, 13, 0).
+
+Against rel5, compared with ``cmp``: ``1_synth.v``, every database from
+``2_floorplan.odb`` to ``6_final.odb``, ``6_final.def``, ``6_final.v`` and
+``scan_chains.txt`` are equal byte for byte; both SPEF files differ only in
+their ``*DATE`` line; the GDS, of equal length, differs only inside its 218
+time stamp records (one ``BGNLIB`` and 217 ``BGNSTR``), and KLayout's
+``LayoutDiff`` finds the two layouts equal. The layout picture drawn from
+rel6's GDS (``make layout-image``) equals the committed one byte for byte.
+
+The sign-off and the own checks gave the same lines as rel5's::
+
+   SIGNOFF PASS bismite_tdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   scan flush: PASS
+   floorplan check: 0 failures
+   PASS vt_share: SLVT 13.4% of 64288 cells (limit 25%); L 35.0%, R 51.7%, SL 13.4%
+   PASS ir_scaled: VDD 1.320% at the workload's power, 1.651% at 1.25 times (limit 3.0%)
+   PASS ir_scaled: VSS 1.330% at the workload's power, 1.663% at 1.25 times (limit 3.0%)
+   X-RESET PASS 385 cycles checked, 4 quads, 2 writes and 7 reads
+
+Its ``runs/signoff.csv`` equals the committed one, and its ``report.json``
+differs from rel5's only in run times, paths and the order in which the
+seven planted faults were listed. So the signed-off layout of e35a473 was
+built twice, unbroken and from empty folders at two paths, with equal
+databases and sign-off figures, on the same machine at the flow's thread
+counts.
+
 Not run
 -------
 
-The hand-off views were written from rel5's database too, but compared with
-flat timing on rel4's only (:doc:`handoff_views`). No second build of e35a473 was run, so its repeat
-rests on the byte-for-byte equality of its first stages with rel4's and of
-its global route with the trial's.
+A rebuild on another machine. The hand-off views were written from rel5's
+database only (:doc:`handoff_views`).

@@ -325,6 +325,18 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,319 (cells)
+   * - :doc:`hold_margin` (rel6)
+     - 7f11d05 (the flow of e35a473) in a clean clone at another path, from
+       an empty build folder
+     - whole sign-off: SIGNOFF PASS (29 passed), every own check passing;
+       every database equal to rel5's byte for byte, GDS equal but for time
+       stamps
+     - +0.0192 (extracted)
+     - 0
+     - +0.0035 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,319 (cells)
    * - :doc:`handoff_views` (model check)
      - 6fde182 on rel5's build folder (the database of e35a473)
      - hand-off views in every mode, and each model against the block's
