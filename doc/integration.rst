@@ -51,8 +51,9 @@ clock-to-output and hides hold misses at the top. There is one for each
 sign-off mode. The SDC files are the sign-off's own. In ``scan_shift``, which
 holds ``scan_en`` at 1, OpenSTA passes no clock edge through the clock gates
 and leaves every register behind one untimed, so that mode's models are
-written with ``scan_en`` free: they time the shift paths and the functional
-paths at the shift clock, a superset of the mode's. The models' arcs start at
+written with ``scan_en`` free and its own paths false, since the mode holds
+it constant: they time the shift paths and the functional paths at the
+shift clock, a superset of the mode's. The models' arcs start at
 the pins, with no driving cell ahead of the clock ports. They carry no
 on-chip variation derate and no clock uncertainty: ``write_timing_model``
 keeps neither. A top that reads them must therefore:
@@ -70,13 +71,12 @@ keeps neither. A top that reads them must therefore:
 
 ``make handoff`` checks the margins: it times a one-instance top around each
 model, in each mode and corner, against the block's flat timing at every
-port, with the block's port budgets, and fails where the model shows more than 35 ps of setup slack or
-40 ps of hold slack that the block does not have. On the views of e35a473
-the largest such gaps, in every mode, were 33.9 ps (setup,
-``s_axi_wvalid``, slow corner) and 39.8 ps (hold, ``ret_data[147]``, slow
-corner)
-(:doc:`../runs/handoff_views`, "The models against flat timing at every
-port").
+port, with the block's port budgets, and fails where the model shows more
+than 35 ps of setup slack or 40 ps of hold slack that the block does not
+have. On the views of e35a473 the largest such gaps, in every mode, were
+33.9 ps (setup, ``s_axi_wvalid``, slow corner) and 39.8 ps (hold,
+``ret_data[147]``, slow corner) (:doc:`../runs/handoff_views`, "The models
+against flat timing at every port").
 
 The abstract is obstructed over the L only, on every layer from the wells to
 ``Pad``, and the notch is free for the neighbour. ``make handoff`` checks
