@@ -49,7 +49,7 @@ ci-early: $(FLOW_BUILD)/4_1_global_place.odb $(SIGNOFF_VIEWS)
 # and the early sign-off share make's job slots.
 ci:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory vt-share-case ir-scaled-case floorplan-check-cases
+	$(MAKE) --no-print-directory vt-share-case ir-scaled-case model-check-cases floorplan-check-cases
 	$(MAKE) --no-print-directory -j 6 --output-sync=target signoff-function signoff-early
 
 .PHONY: help signoff-function signoff-early ci-early ci
