@@ -145,8 +145,9 @@ floorplan-check: $(FLOW_BUILD)/2_floorplan.odb $(if $(PLACED_DB),,$(FLOW_BUILD)/
 
 floorplan-check-cases:
 	CHECK_DEF=tests/cases/pins_on_their_edges.def $(OPENROAD_RUN) tests/floorplan_check/check.tcl
-	@if CHECK_DEF=tests/cases/pin_on_wrong_edge.def $(OPENROAD_RUN) tests/floorplan_check/check.tcl \
-	        | tee /dev/stderr | grep -q 'FAIL pins: tex_valid on the west edge, expected south'; then \
+	@output=$$(CHECK_DEF=tests/cases/pin_on_wrong_edge.def $(OPENROAD_RUN) tests/floorplan_check/check.tcl 2>&1); \
+	echo "$$output"; \
+	if echo "$$output" | grep -q 'FAIL pins: tex_valid on the west edge, expected south'; then \
 	    echo "floorplan check fails on pin_on_wrong_edge.def as it should"; \
 	else \
 	    echo "floorplan check missed the wrong edge in pin_on_wrong_edge.def"; exit 1; \
