@@ -157,16 +157,22 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Hand-off views of the final database
-# Each corner's Liberty model comes from a session of its own, in each sign-off mode.
+# Each corner's Liberty model comes from a session of its own, in each sign-off mode. The constraints
+# are the sign-off run's own for each mode and corner: its sessions pick the registers that the port
+# budgets count from one corner at a time, and a flow session with both corners loaded picked others
+# (runs/handoff_views.rst).
 HANDOFF_MODES = func scan_shift scan_capture
 HANDOFF_MODEL = $(FLOW_BUILD)/handoff/bismite_tdr$(if $(filter-out func,$(1)),_$(1))_$(2).lib
 .PHONY: handoff
 handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	$(call FLOW_STAGE,handoff,handoff)
-	@set -o pipefail; for mode in $(filter-out func,$(HANDOFF_MODES)); do \
-	    HANDOFF_MODE=$$mode FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff_$$mode.log || exit 1; \
-	done
+	@for mode in $(HANDOFF_MODES); do for corner in SS TT FF; do \
+	    sdc=$(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc; \
+	    test -f $$sdc || { echo "handoff: no $$sdc (make signoff writes it)"; exit 1; }; \
+	    { echo "# Bismite-TDR, $$mode mode, $$corner corner: the constraints as the sign-off run read them (ns, fF)."; \
+	      echo "# Copied by make handoff from that run's effective.sdc."; \
+	      cat $$sdc; } > $(FLOW_BUILD)/handoff/bismite_tdr_$${mode}_$$corner.sdc; \
+	done; done
 	@set -o pipefail; for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff_$${mode}_$$corner.log || exit 1; \

@@ -1,10 +1,10 @@
-# Hand-off views of the final database: netlist, abstract LEF, SPEF, SDC, and a Liberty timing model
+# Hand-off views of the final database: netlist, abstract LEF, SPEF, and the Liberty timing models
 # With HANDOFF_CORNER set, the session loads that corner's libraries alone and writes its Liberty
 # model. With several corners loaded, the fast model takes the slow clock-to-output.
-# HANDOFF_MODE names the sign-off mode whose constraints the session reads (func when unset). In
-# func the views take the names without a mode; in the scan modes a session writes only that mode's
-# SDC, or with a corner its model, each named with the mode. The SDC is the sign-off's; the scan_shift
-# model is written with scan_en free (read_mode_constraints in flow/handoff_common.tcl).
+# HANDOFF_MODE names the sign-off mode whose constraints a model session reads (func when unset):
+# the functional models take the names without a mode, the others are named with it. The scan_shift
+# models are written with scan_en free (read_mode_constraints in flow/handoff_common.tcl). The
+# constraints of the hand-off are the sign-off run's own, which flow/flow.mk copies.
 set project_root [file normalize [file dirname [info script]]/..]
 set flow_build $::env(FLOW_BUILD)
 set handoff $flow_build/handoff
@@ -20,12 +20,8 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
     source $project_root/flow/common.tcl
     load_stage $source_stage
     set ::clock_tree_built 1
-    source $project_root/constraints/$mode.sdc
+    source $project_root/constraints/func.sdc
     set_propagated_clock [all_clocks]
-    if {$mode ne "func"} {
-        write_sdc -no_timestamp $handoff/$name.sdc
-        exit
-    }
 
     # Netlist and abstract
     write_verilog $handoff/bismite_tdr.v
@@ -65,9 +61,6 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
     set file [open $handoff/bismite_tdr.outline.txt w]
     puts $file $corners
     close $file
-
-    # Constraints as read in functional mode
-    write_sdc -no_timestamp $handoff/bismite_tdr.sdc
 
     # Parasitics from the platform's extraction rules
     define_process_corner -ext_model_index 0 X

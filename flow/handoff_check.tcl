@@ -1,8 +1,8 @@
 # Hand-off timing models against the block's flat timing, one corner and mode a session
-# HANDOFF_CHECK=flat times the final netlist with the hand-off parasitics and the SDC of the mode
-# that HANDOFF_MODE names, as the block was signed off (in scan_shift with scan_en free, as the
-# model was written), and writes each port's worst setup and hold slack, with the arrival of
-# the registers that the port budgets count from (at_mean_arrival's reference pins).
+# HANDOFF_CHECK=flat times the final netlist with the hand-off parasitics and the hand-off SDC of
+# the mode that HANDOFF_MODE names at the corner, which is the sign-off run's own (in scan_shift with
+# scan_en free, as the model was written), and writes each port's worst setup and hold slack, with
+# the arrival of the registers that the port budgets count from (the SDC's reference pins).
 # HANDOFF_CHECK=model times a one-instance top around the corner's Liberty model, with the same
 # clocks, uncertainty, drivers, loads and budgets, the budgets moved by those reference arrivals so
 # that each port's outside path is the flat one. It writes each port's slack twice: with the top's
@@ -58,18 +58,31 @@ proc port_slacks {file label} {
 if {$check eq "flat"} {
     read_liberty $flow_build/views/fakeregfile_128x64.lib
     read_db $flow_build/6_final.odb
-    set ::clock_tree_built 1
-    read_mode_constraints $mode
-    set_propagated_clock [all_clocks]
+    # The sign-off's constraints are in ns and fF
+    set sdc $handoff/bismite_tdr_${mode}_[dict get {slow SS fast FF} $corner].sdc
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set references {}
+    foreach {- clock pin} [regexp -all -inline -line \
+            {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set references $clock $pin 1
+    }
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $sdc
+    set_cmd_units -time ps -capacitance fF
+    if {$mode eq "scan_shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set_false_path -from [get_ports scan_en]
+    }
     read_spef $handoff/bismite_tdr.spef
     set file [open $handoff/check_flat_${mode}_$corner.txt w]
     puts $file "# flat timing of the final netlist, $corner corner, $mode mode (flow/handoff_check.tcl)"
     foreach clock $clocks {
-        set chosen [array names ::clock_arrival::chosen $clock,*]
-        if {[llength $chosen] != 1} {
-            error "handoff_check: expected one reference pin for $clock, found [llength $chosen]"
+        if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+            error "handoff_check: expected one reference pin for $clock in $sdc"
         }
-        set pin $::clock_arrival::chosen([lindex $chosen 0])
+        set pin [get_pins [lindex [dict keys [dict get $references $clock]] 0]]
         puts $file [format "reference %s %.2f %.2f %s" $clock [get_property $pin arrival_max_rise] \
                         [get_property $pin arrival_min_rise] [get_full_name $pin]]
     }

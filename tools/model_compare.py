@@ -6,14 +6,16 @@ Usage: model_compare.py --setup-margin PS --hold-margin PS [--not-carried PORT .
 Each FLAT and MODEL pair is one corner's and mode's output of flow/handoff_check.tcl: lines
 'flat PORT DIRECTION SETUP HOLD' and 'model PORT DIRECTION SETUP HOLD' (the top with the block's
 uncertainty) and 'derated PORT DIRECTION SETUP HOLD' (the block's derates set at the top too), in
-ps, INF where no path is constrained. A port's gap is the model's slack less the flat slack: a positive gap is slack that
-the model shows and the block does not have. The listing gives each interface's largest gap, by
-corner, mode, check and pass. It fails where a port is missing from either side, where one side
-constrains a check that the other does not, on a line it can't read, or where the derated pass's
-gap exceeds the setup or hold margin at any port: a top that sets the block's derates must hold that
-much margin at the block's pins. A port named with --not-carried has a bound in the block that the
-model does not carry (the resets' maximum delay, which ignores clock latency): its gaps are listed
-and not judged, and a name that matches no port fails.
+ps, INF where no path is constrained. A port's gap is the model's slack less the flat slack: a
+positive gap is slack that the model shows and the block does not have. The listing gives each
+interface's largest gap, by corner, mode, check and pass. It fails where the flat timing itself has
+a negative slack (the block misses the constraints that the models are checked under), where a
+port is missing from either side, where one side constrains a check that the other does not, on a
+line it can't read, or where the derated pass's gap exceeds the setup or hold margin at any port: a
+top that sets the block's derates must hold that much margin at the block's pins. A port named
+with --not-carried has a bound in the block that the model does not carry (the resets' maximum
+delay, which ignores clock latency): its gaps are listed and not judged, and a name that matches
+no port fails.
 """
 import argparse
 import re
@@ -90,6 +92,10 @@ def main():
             raise SystemExit(f"model_compare: {flat_path} is {corner}, {model_path} {model_corner}")
         corner, mode = corner
         flat = flat["flat"]
+        for port, (setup, hold, _) in sorted(flat.items()):
+            for check, slack in (("setup", setup), ("hold", hold)):
+                if slack is not None and slack < 0:
+                    failures.append(f"{corner} {mode} flat {check}: {port} slack {slack:.2f} ps")
         for label in ("model", "derated"):
             ports = model[label]
             for port in sorted(set(flat) ^ set(ports)):
