@@ -165,6 +165,7 @@ HANDOFF_MODES = func scan_shift scan_capture
 HANDOFF_MODEL = $(FLOW_BUILD)/handoff/bismite_tdr$(if $(filter-out func,$(1)),_$(1))_$(2).lib
 .PHONY: handoff
 handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	rm -rf $(FLOW_BUILD)/handoff
 	$(call FLOW_STAGE,handoff,handoff)
 	@for mode in $(HANDOFF_MODES); do for corner in SS TT FF; do \
 	    sdc=$(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc; \
