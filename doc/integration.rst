@@ -30,10 +30,9 @@ database.
      - ``bismite_tdr.v``
    * - parasitics
      - ``bismite_tdr.spef``
-   * - constraints, functional mode
-     - ``bismite_tdr.sdc``
-   * - constraints, scan modes
-     - ``bismite_tdr_scan_shift.sdc``, ``bismite_tdr_scan_capture.sdc``
+   * - constraints, one per mode and corner, as the sign-off read them (ns, fF)
+     - ``bismite_tdr_MODE_CORNER.sdc``, MODE one of ``func``, ``scan_shift``,
+       ``scan_capture`` and CORNER one of ``SS``, ``TT``, ``FF``
    * - bumps that feed the block
      - ``bismite_tdr.bumps.txt``
    * - scan chains, in shift order
@@ -48,7 +47,13 @@ database.
 Each Liberty model is written in an OpenROAD session with only its own corner
 loaded, because with several corners loaded the fast model takes the slow
 clock-to-output and hides hold misses at the top. There is one for each
-sign-off mode. The SDC files are the sign-off's own. In ``scan_shift``, which
+sign-off mode. The SDC files are the sign-off run's own, one for each mode
+and corner, because the port budgets count from the clock arrival at one
+register near the mean, and the choice of that register moves them by a
+few ps: the sign-off picks it one corner at a time, the flow's session with
+both corners picked another, and a session of the flow with one corner a
+third, whose early arrival at FF lay 8.4 ps before the sign-off's register's
+(:doc:`../runs/handoff_views`, "The hand-off constraints"). In ``scan_shift``, which
 holds ``scan_en`` at 1, OpenSTA passes no clock edge through the clock gates
 and leaves every register behind one untimed, so that mode's models are
 written with ``scan_en`` free and its own paths false, since the mode holds

@@ -76,6 +76,8 @@ if {$check eq "flat"} {
         set_false_path -from [get_ports scan_en]
     }
     read_spef $handoff/bismite_tdr.spef
+    # Timing is brought up to date first: a pin's arrival read before the graph exists crashes OpenSTA.
+    sta::worst_slack_cmd max
     set file [open $handoff/check_flat_${mode}_$corner.txt w]
     puts $file "# flat timing of the final netlist, $corner corner, $mode mode (flow/handoff_check.tcl)"
     foreach clock $clocks {
