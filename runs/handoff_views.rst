@@ -350,6 +350,66 @@ of hold at ``ret_data[147]`` and 33.89 ps of setup at ``s_axi_wvalid``
 functional models of that run equal those written before the change byte
 for byte.
 
+The hand-off constraints
+------------------------
+
+Until 8f268d4 the hand-off SDC was written by ``write_sdc`` from the flow's
+session with both corners loaded, and the model check's flat sessions (one
+corner each) resolved the port budgets themselves. A port budget counts from
+the clock arrival at one register near the mean (``at_mean_arrival``), and
+three kinds of session picked three registers for ``clk``. Their arrivals in
+the flow's timing of rel5's final database with the hand-off SPEF (ps)::
+
+    register (picked by)                                  FF early   FF late   SS early   SS late
+    u_ingress.g_bank[0].g_entry[7].data[67] (sign-off, FF)  231.59    267.79     347.71    404.06
+    g_lane[5].u_lane.b_base[0][14] (sign-off, SS)           233.30    270.66     348.11    406.90
+    g_lane[0].u_lane.b_base[0][0] (flow, both corners;      234.22    272.35     349.43    408.91
+      the check's slow sessions)
+    u_ingress.beat_data[65] (the check's fast sessions)     223.19    256.50     350.90    402.53
+
+The hold budget of an input counts from the early arrival, so the check's
+fast sessions let data in 8.4 ps earlier than the sign-off did, and their
+flat timing read five ports under 0 ps of hold at FF, down to -2.80 ps at
+``scan_in[5]`` (into ``u_ingress.g_bank[0].g_entry[4].data[43]/SI``). Under
+the sign-off run's own constraints (its ``effective.sdc`` for ``func`` at
+FF, read in ns), the same OpenROAD session read +5.59 ps there, and +3.54 ps
+at worst, at ``u_ingress.g_bank[3].g_entry[4].slot[1]``, as the sign-off
+did (+5.594 and +3.5 ps): the flow's extraction and the sign-off's agree, and
+only the register differs. Under the SDC that the flow had written it read
++8.22 ps there and +3.54 ps at worst. Why the sessions pick different
+registers was not examined.
+
+So from 8f268d4 on the hand-off's constraints are the sign-off run's own,
+one file for each mode and corner (``bismite_tdr_MODE_CORNER.sdc``, SS, TT
+and FF, in ns and fF as the sign-off wrote them), ``make handoff`` stops if
+the sign-off run's output is missing, and the check's flat sessions read
+them (in ``scan_shift`` with ``scan_en`` free and its paths false, as the
+models are written). The comparison now also fails where the flat timing
+itself has a negative slack; on the files of the earlier run it failed so::
+
+    FAIL fast func flat hold: scan_in[14] slack -2.17 ps
+    FAIL fast func flat hold: scan_in[3] slack -1.15 ps
+    FAIL fast func flat hold: scan_in[4] slack -2.42 ps
+    FAIL fast func flat hold: scan_in[5] slack -2.80 ps
+    FAIL fast func flat hold: scan_in[6] slack -0.53 ps
+    model_compare: FAIL, 5 findings
+
+The earlier gaps above were measured with the check's own registers on both
+sides, so they compare like with like. ``make handoff-check`` of 39f90e1
+(07:43 to 07:53 UTC) on the views that 8f268d4's ``make handoff`` wrote
+into rel5's build folder (a first run of the check there crashed OpenSTA,
+since it read a register's arrival before any timing; 39f90e1 times first)
+read the flat side with the sign-off's registers at every port: worst port
+hold +5.59 ps at FF (``scan_in[5]``) and +5.92 ps at SS, worst port setup
++28.74 ps at SS in ``func`` and ``scan_capture`` and +94.55 ps in
+``scan_shift``, so no flat slack under 0, and the largest gaps moved by
+0.01 ps at most::
+
+    slow   func         hold  derated  ret_*      input    277          39.81  ret_data[147]
+    slow   func         setup derated  s_axi_*    input     43          33.88  s_axi_wvalid
+    fast   func         setup derated  ret_*      input    277          23.38  ret_data[147]
+    model_compare: PASS, every derated gap within 35 ps (setup) and 40 ps (hold)
+
 Not run
 -------
 
