@@ -410,6 +410,15 @@ hold +5.59 ps at FF (``scan_in[5]``) and +5.92 ps at SS, worst port setup
     fast   func         setup derated  ret_*      input    277          23.38  ret_data[147]
     model_compare: PASS, every derated gap within 35 ps (setup) and 40 ps (hold)
 
+Then the whole target of 00ea282, whose hand-off scripts are those of the
+commits after it, in ``/work/release_e`` on rel5's build folder from 07:58
+to 08:13 UTC (15.7 minutes; no stage built again): it emptied the hand-off
+folder, wrote the netlist, abstract, SPEF, the nine SDC files and the six
+models (the two functional ones equal byte for byte to those of the first
+run above), passed the notch check, and its model check passed with the
+same largest gaps, 39.81 ps of hold and 33.88 ps of setup, and 26 ports
+without a constrained path in every mode.
+
 Not run
 -------
 
