@@ -230,8 +230,10 @@ The models against flat timing at every port
 port both ways, one corner a session. It ran on rel5's views on 2026-12-23
 from 04:28 UTC, in a checkout of the commit that added it:
 
-* flat: the final netlist with the hand-off SPEF and the functional SDC, as
-  the block was signed off; each data port's worst setup and hold slack over
+* flat: the final netlist with the hand-off SPEF and the functional SDC,
+  whose port budgets the session resolved itself (which picked other
+  reference registers than the sign-off; see "The hand-off constraints"
+  below); each data port's worst setup and hold slack over
   the paths that start or end at it (``find_timing_paths``), and the
   arrival of the two registers that ``at_mean_arrival`` chose as the port
   budgets' reference (``clk``: 408.91 ps late and 349.43 ps early at the
