@@ -248,8 +248,14 @@ check_antennas -report_file $flow_build/reports/6_3_eco_antennas.rpt
 
 # Threshold-voltage swaps
 # On the extraction of the routed wires as they now stand: antenna rounds route again, and then the
-# wires are extracted once more. The port-register target is 2 ps inside sign-off's 5% of the
-# period, and each swap is judged again on the extracted wires as the design then stands.
+# wires are extracted once more. The port-register target is 4 ps inside sign-off's 5% of the
+# period, and each swap is judged again on the extracted wires as the design then stands. With 2 ps
+# on e35a473's build, the stage and the sign-off both read the worst port register 43.8 ps from the
+# mean, 3.0 ps inside the limit. A trial session of this stage on the same routed database, with
+# 4 ps and also a 10 ps margin on the slew limit, swapped seven clock buffers where the stage had
+# swapped two and read 42.7 ps; its setup at SS stayed 19.2 ps, hold at FF 4.4 ps and hold at SS
+# fell from 6.8 to 6.6 ps (runs/hold_paths). The slew margin left 576 pins over it after four
+# driver swaps, so the slew swaps still work to the limit itself.
 if {$vt_swaps} {
     source $project_root/flow/vt_swap.tcl
     if {$antenna_rounds > 0} {
@@ -257,7 +263,7 @@ if {$vt_swaps} {
     }
     # get_property gives the period in the SDC's unit (ps).
     set period [get_property [get_clocks clk] period]
-    set target [expr {0.05 * $period - 2.0}]
+    set target [expr {0.05 * $period - 4.0}]
     lassign [vt_mend_port_skew $target 4] swaps worst over registers
     puts $report [format "port-register skew: %d clock buffers swapped; worst of %d port registers %.1f ps from the mean, %d over the %.1f ps target" \
         $swaps $registers $worst $over $target]

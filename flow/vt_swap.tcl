@@ -315,45 +315,68 @@ proc vt_mend_port_skew {target_ps passes} {
     return [list $swaps $worst $count [llength $port_pins]]
 }
 
+# The cells of an endpoint's worst hold path as it now stands, nearest the endpoint first, up to
+# the launching register
+proc vt_hold_path_cells {endpoint} {
+    set path_end [lindex [find_timing_paths -to [sta::find_pin $endpoint] -path_delay min \
+                              -group_path_count 1 -endpoint_path_count 1] 0]
+    set cells {}
+    if {$path_end eq ""} {
+        return $cells
+    }
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set inst [vt_inst_of_pin [get_full_name $pin]]
+        if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+        lappend cells $inst
+        # The launching register is the last candidate: a scan path from one register's output to
+        # the next one's scan input has no other cell.
+        if {[[$inst getMaster] isSequential]} break
+    }
+    return $cells
+}
+
 # Hold: endpoints under margin_ps at either corner. Returns {swaps endpoints_left}.
+# Each endpoint's worst path is found again after every pass over its cells, since slowing one
+# path hands the endpoint to another. On e35a473's build the stage took the cells of the first
+# worst path only: u_ingress.g_bank[3].g_entry[4].slot[1] rose from 2.4 to 3.5 ps at FF when the
+# buffer from check_slot[8] went from SL to L, the path from check_slot[1] through another SL
+# buffer then held it at 3.5 ps, and the stage left it there (runs/hold_paths). A swap is kept
+# when setup through the cell holds its floor, the endpoint loses nothing and hold through the cell
+# gains; the endpoint itself may not gain while another path holds it.
 proc vt_mend_hold {margin_ps setup_floor_ps} {
     set swaps 0
-    # Endpoint pin and the data path's cells, nearest the endpoint first
-    set work {}
+    set endpoints {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 \
                           -endpoint_path_count 1 -sort_by_slack] {
-        set pins [[$path_end path] pins]
-        set endpoint [get_full_name [lindex $pins 0]]
-        set cells {}
-        foreach pin [lrange $pins 1 end] {
-            set inst [vt_inst_of_pin [get_full_name $pin]]
-            if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
-            lappend cells $inst
-            # The launching register is the last candidate: a scan path from one register's
-            # output to the next one's scan input has no other cell.
-            if {[[$inst getMaster] isSequential]} break
-        }
-        lappend work $endpoint $cells
+        lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
     }
     set left 0
-    foreach {endpoint cells} $work {
-        foreach inst $cells {
-            if {[vt_pin_slack $endpoint min] >= $margin_ps} break
-            if {![vt_swappable $inst]} continue
-            # One flavour slower at a time, as long as setup through the cell holds its floor
-            while 1 {
-                set vt [vt_flavour [[$inst getMaster] getName]]
-                set slower [vt_next $vt 1]
-                if {$slower eq ""} break
-                set before [vt_pin_slack $endpoint min]
-                vt_swap $inst $slower
-                if {[vt_cell_slack $inst max] < $setup_floor_ps || [vt_pin_slack $endpoint min] <= $before} {
-                    vt_swap $inst $vt
-                    break
-                }
-                incr swaps
+    foreach endpoint $endpoints {
+        # At most eight paths an endpoint
+        for {set pass 0} {$pass < 8 && [vt_pin_slack $endpoint min] < $margin_ps} {incr pass} {
+            set changed 0
+            foreach inst [vt_hold_path_cells $endpoint] {
                 if {[vt_pin_slack $endpoint min] >= $margin_ps} break
+                if {![vt_swappable $inst]} continue
+                # One flavour slower at a time
+                while 1 {
+                    set vt [vt_flavour [[$inst getMaster] getName]]
+                    set slower [vt_next $vt 1]
+                    if {$slower eq ""} break
+                    set before [vt_pin_slack $endpoint min]
+                    set through [vt_cell_slack $inst min]
+                    vt_swap $inst $slower
+                    if {[vt_cell_slack $inst max] < $setup_floor_ps || [vt_pin_slack $endpoint min] < $before
+                        || [vt_cell_slack $inst min] <= $through} {
+                        vt_swap $inst $vt
+                        break
+                    }
+                    incr swaps
+                    incr changed
+                    if {[vt_pin_slack $endpoint min] >= $margin_ps} break
+                }
             }
+            if {!$changed} break
         }
         if {[vt_pin_slack $endpoint min] < $margin_ps} {
             incr left
