@@ -81,7 +81,9 @@ than 35 ps of setup slack or 40 ps of hold slack that the block does not
 have. On the views of e35a473 the largest such gaps, in every mode, were
 33.9 ps (setup, ``s_axi_wvalid``, slow corner) and 39.8 ps (hold,
 ``ret_data[147]``, slow corner) (:doc:`../runs/handoff_views`, "The models
-against flat timing at every port").
+against flat timing at every port"); on those of b48d9f0, 33.88 and
+39.84 ps at the same ports, 0.16 ps inside the hold margin
+(:doc:`../runs/handoff_views`, "Views of b48d9f0 (rel7)").
 
 The abstract is obstructed over the L only, on every layer from the wells to
 ``Pad``, and the notch is free for the neighbour. ``make handoff`` checks

@@ -392,7 +392,12 @@ only 3.0 ps of setup at SS, and the stage's figures and the sign-off
 command's have differed by up to 1.3 ps (:doc:`../runs/eco_margins`,
 :doc:`../runs/fixed_addresses`).
 Each swap is kept only while setup, hold and the other cells' slack stay
-where the stage's rules put them (``flow/vt_swap.tcl``). Port budgets count
+where the stage's rules put them (``flow/vt_swap.tcl``). A hold miss is
+worked on its endpoint's worst path as it stands after each pass, since
+slowing one path can hand the endpoint to another: on e35a473's build the
+stage tried the first worst path only and left an endpoint at 3.5 ps at FF,
+where following the paths gave 4.4 ps (:doc:`../runs/hold_paths`). The
+port-register swaps aim 4 ps inside the 5% limit. Port budgets count
 from the register nearest the mean clock arrival, which the SDC chooses
 when it is read, so the ECO and finish stages read the SDC again after each
 extraction, as the sign-off does; read before it, the choice fell on another

@@ -421,6 +421,25 @@ run above), passed the notch check, and its model check passed with the
 same largest gaps, 39.81 ps of hold and 33.88 ps of setup, and 26 ports
 without a constrained path in every mode.
 
+Views of b48d9f0 (rel7)
+-----------------------
+
+``make handoff`` in ``/work/release_g`` on rel7's build folder
+(:doc:`hold_paths`), from 11:49 to 12:04 UTC on 2026-12-23 (no stage built
+again): it wrote the netlist, abstract, SPEF, the nine SDC files and the six
+models, found no shape in the notch, and its model check passed with 26
+ports without a constrained path in every mode. The flat side's worst port
+hold is +4.86 ps at FF (``scan_in[5]``) and +7.21 ps at SS
+(``ret_slot[7]``), and the largest gaps::
+
+    slow   func         hold  derated  ret_*      input    277          39.84  ret_data[147]
+    slow   func         setup derated  s_axi_*    input     43          33.88  s_axi_wvalid
+    model_compare: PASS, every derated gap within 35 ps (setup) and 40 ps (hold)
+
+The hold gap at ``ret_data[147]`` grew by 0.03 ps to 39.84 ps and is 0.16 ps
+inside the 40 ps that a top must keep, so that margin has next to nothing to
+spare; the same gap stood in every mode.
+
 Not run
 -------
 

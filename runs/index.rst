@@ -348,3 +348,33 @@ One row per run that decided something. Timing is the slow corner in
      - n/a
      - n/a
      - 179.82 x 149.85 (abstract)
+   * - :doc:`hold_paths` (trials)
+     - b48d9f0's ECO stage on copies of rel5's routed database
+     - ECO stage only: hold swaps along the worst path as it moves; port
+       target 4 ps inside the limit
+     - +0.0192 (the stage's extraction)
+     - 0
+     - +0.0044 (FF)
+     - n/a
+     - n/a
+     - 10,319 (cells)
+   * - :doc:`hold_paths` (cont7)
+     - b48d9f0 on a copy of rel5's build folder
+     - ECO stage onwards and the whole sign-off: SIGNOFF PASS (29 passed),
+       every own check passing
+     - +0.0192 (extracted)
+     - 0
+     - +0.0044 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,319 (cells)
+   * - :doc:`hold_paths` (rel7)
+     - b48d9f0 in a clean clone, from an empty build folder
+     - whole sign-off: SIGNOFF PASS (29 passed), every own check passing;
+       every database up to detailed routing equal to rel5's byte for byte
+     - +0.0192 (extracted)
+     - 0
+     - +0.0044 (FF)
+     - 0 (router 0 violations)
+     - 0 judged markers
+     - 10,319 (cells)

@@ -9,10 +9,10 @@ bismite_tdr,core_area_um2,26238.6
 bismite_tdr,die_area_um2,26946
 bismite_tdr,excepted_endpoints,2392
 bismite_tdr,exceptions,6
-bismite_tdr,hold_slack_ns,0.003539
+bismite_tdr,hold_slack_ns,0.004443
 bismite_tdr,max_delays_ns,0.937
 bismite_tdr,period_ns,0.937
-bismite_tdr,power_mw,60.1322
+bismite_tdr,power_mw,60.2254
 bismite_tdr,quad_interval_margin,0
 bismite_tdr,setup_slack_ns,0.01922
 bismite_tdr,synth_cells,58607
