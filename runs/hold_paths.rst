@@ -77,8 +77,8 @@ The slew margin (``set_max_transition 310`` before the slew swaps) left
 576 pins over 310 ps after four driver swaps, so it was not taken: the slew
 swaps still work to the limit itself. The endpoint left under 6 ps is the
 same one, now at 4.4 ps on the path from ``check_slot[8]``: both buffers are
-L, and the next flavour (R) on ``place6277`` would leave 17.9 ps of setup
-through it, under the 20 ps floor. Its capture clock arrives 60 ps after its
+L, and the next flavour (R) on ``place6277`` left 17.9 ps of setup through
+it in the first session above, under the 20 ps floor. Its capture clock arrives 60 ps after its
 launch clock at FF, which the swaps cannot change.
 
 Continued build and sign-off (cont7)
