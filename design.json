@@ -32,6 +32,7 @@
       "+test=bank_pattern",
       "+test=stalls",
       "+test=errors,late_block",
+      "+test=bad_blocks",
       "+test=core_reset,scan_reset",
       "+test=axi_reset",
       "+test=axi",

@@ -8,3 +8,7 @@ source $constraints_dir/derates.sdc
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 source $constraints_dir/ports.sdc
+
+# In functional use the resets reach only the synchronizers' first stages, which may go metastable,
+# so their hold check is dropped.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -50,6 +50,6 @@ set_port_budget $core_clock [expr {0.5 * 937}] scan_*
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
 # The resets keep a bound of one core period to their synchronizers, and through the scan bypass to every flop.
+# Their hold check stays in the scan modes, where the bypass makes each one a synchronous input of every
+# flop in its domain.
 set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-# Their hold check is dropped, since a synchronizer's first stage may go metastable.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

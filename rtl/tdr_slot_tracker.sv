@@ -60,6 +60,7 @@ module tdr_slot_tracker
   logic [BANKS-1:0]     mask [SLOTS];
   logic [BANKS-1:0]     received [SLOTS];
   logic [SLOTS-1:0]     received_all;
+  logic [SLOTS-1:0]     arriving;
   logic [SLOTS-1:0]     allocate;
   logic [SLOTS-1:0]     head_onehot;
   logic                 head_open;
@@ -107,11 +108,14 @@ module tdr_slot_tracker
 
   // per-slot mask and received bits
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [BANKS-1:0] incoming;
     logic [BANKS-1:0] receive_set;
     logic             mask_clk;
     logic [BANKS-1:0] slot_mask;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_block
+      assign incoming[b] = (check_onehot[s] & (check_block[1:0] == b) & check_present[0])
+                         | (check_onehot[SLOTS + s] & (check_block[3:2] == b) & check_present[1]);
       assign receive_set[b] = (check_onehot[s] & (check_block[1:0] == b) & receive[0])
                             | (check_onehot[SLOTS + s] & (check_block[3:2] == b) & receive[1]);
     end
@@ -140,6 +144,10 @@ module tdr_slot_tracker
     end
 
     assign received_all[s] = &(received[s] | ~mask[s]);
+
+    // A block of an open slot in the ingress register passes its check exactly when its slot's
+    // mask has it and it has not arrived yet, so this needs no result of the check itself.
+    assign arriving[s] = |(incoming & mask[s] & ~received[s]);
   end
 
   // Open slots. Descriptors are allocated and slots released in order, so the open slots are
@@ -184,11 +192,11 @@ module tdr_slot_tracker
   // head slot
   assign head_open = open_count != '0;
   assign head_complete = |(head_onehot & received_all) & ~head_queued;
-  assign head_in_ingress = (check_present[0] & |(check_onehot[0 +: SLOTS] & head_onehot))
-                         | (check_present[1] & |(check_onehot[SLOTS +: SLOTS] & head_onehot));
+  assign head_in_ingress = |(head_onehot & arriving);
 
-  // Timeout. The release waits while a block of the head slot is in the ingress register or
-  // queued for its bank, because such a block could still be stored after the release.
+  // Timeout. The release waits while a block of the head slot that has passed its check is not yet
+  // stored, in the ingress register or queued for its bank, because it would otherwise be stored
+  // after the release. A block that fails its check is dropped, so it holds nothing.
   assign expired = (timeout_cycles != 16'd0) && (timer >= timeout_cycles);
 
   always_ff @(posedge clk) begin
@@ -337,6 +345,8 @@ module tdr_slot_tracker
     if (!rst) begin
       assert (open_count <= (SLOT_BITS + 1)'(SLOTS));
       assert (!(replay_valid && macro_valid));
+      assert (!head_open || head_in_ingress == |(receive & {|(check_onehot[SLOTS +: SLOTS] & head_onehot),
+                                                             |(check_onehot[0 +: SLOTS] & head_onehot)}));
     end
   end
 

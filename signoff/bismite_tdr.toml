@@ -107,6 +107,11 @@ patch = "tests/faults/s2_release_while_queued.patch"
 fails = "bench:run/test=errors,late_block"
 
 [[fault]]
+name = "s2_bad_block_holds_release"
+patch = "tests/faults/s2_bad_block_holds_release.patch"
+fails = "bench:run/test=bad_blocks"
+
+[[fault]]
 name = "s3_same_beat_repeat"
 patch = "tests/faults/s3_same_beat_repeat.patch"
 fails = "bench:run/test=errors,late_block"

@@ -11,7 +11,7 @@ BENCH_FILES = tb/tdr_reference_pkg.sv tb/bismite_tdr_tb.sv
 BENCH_INCLUDES = tb/bismite_tdr_tests.svh
 
 # One run each, with a colon before each further plusarg
-RUNS ?= test=workload test=bank_pattern test=stalls test=errors,late_block test=core_reset,scan_reset test=axi_reset \
+RUNS ?= test=workload test=bank_pattern test=stalls test=errors,late_block test=bad_blocks test=core_reset,scan_reset test=axi_reset \
 	test=axi test=vectors test=random:seed=1 test=random:seed=2
 
 BENCH_PROGRAM = $(BENCH_DIR)/obj/bench

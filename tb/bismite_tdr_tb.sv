@@ -1433,6 +1433,7 @@ module bismite_tdr_tb;
         "stalls": test_stalls();
         "errors": test_errors();
         "late_block": test_late_block();
+        "bad_blocks": test_bad_blocks();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
         "scan_reset": test_scan_reset();

@@ -811,6 +811,58 @@
     set_timeout(0);
   endtask
 
+  // The head slot's second block never comes, and from the edge after its first block every edge brings a block of
+  // the slot that fails its check: blocks outside the mask in one round, repeats of the stored block in the other.
+  // A dropped block can't be stored, so it must not hold the timeout release. The release comes by T + 4 edges
+  // after the slot became the head, one more for a block in the ingress register, and the zero quad 8 edges later
+  // (7 with 16 lanes). The bad blocks after the release count as ERR_SLOT, which the scoreboard checks.
+  task automatic test_bad_blocks();
+    localparam int T = 8;
+    localparam int BAD_BEATS = 120;
+    localparam string ROUND_NAMES[2] = '{"blocks outside the mask", "repeats of the stored block"};
+    desc_item_t item;
+    int request;
+    int tag;
+    int bound;
+    longint start;
+    longint left;
+
+    bound = T + 4 + 1 + ((LANES == 16) ? 7 : 8);
+    for (int round = 0; round < 2; round++) begin
+      traffic_defaults();
+      drain(500);
+      set_timeout(T);
+      clear_counters();
+      request = future_request(0);
+      item = random_item(FORMAT_RGB8, 4'b0011);
+      item.send = 4'd0;
+      desc_queue.push_back(item);
+      tag = 3000 + 1000 * round;
+      push_beat(request, 0, item.blocks[127:0], -2, 0, '0, 0, tag);
+      for (int i = 0; i < BAD_BEATS; i++)
+        push_beat(request, (round == 0) ? 2 + i % 2 : 0, random_block(), -2, 0, '0, 0, tag + 1 + i);
+      wait_beat(tag + BAD_BEATS, 400);
+      start = requests[request].accept_edge;
+
+      // every beat on consecutive edges from the one after the descriptor
+      for (int i = 0; i <= BAD_BEATS; i++)
+        if (beat_accept_edge[tag + i] != start + 1 + i)
+          fail($sformatf("%s: beat %0d accepted on edge A + %0d, expected A + %0d", ROUND_NAMES[round], i,
+                         beat_accept_edge[tag + i] - start, 1 + i));
+
+      drain(500);
+      left = requests[request].transfer_edge - start;
+      $display("%s: zero quad transferred on edge A + %0d (bound A + %0d)", ROUND_NAMES[round], left, bound);
+      if (!requests[request].timed_out)
+        fail($sformatf("%s: the slot left without timing out", ROUND_NAMES[round]));
+      if (left > bound)
+        fail($sformatf("%s: the zero quad left on edge A + %0d, after the bound A + %0d", ROUND_NAMES[round], left, bound));
+      check_counters(ROUND_NAMES[round]);
+    end
+    clear_counters();
+    set_timeout(0);
+  endtask
+
   // Core reset alone in mid-traffic, swept over a window of cycles
   task automatic test_core_reset();
     logic [15:0] timeout;
