@@ -59,11 +59,12 @@ module tdr_slot_tracker
   logic [SLOT_BITS:0]   open_count;
   logic [BANKS-1:0]     mask [SLOTS];
   logic [BANKS-1:0]     received [SLOTS];
-  logic [SLOTS-1:0]     received_all;
-  logic [SLOTS-1:0]     arriving;
+  logic [BANKS-1:0]     needed [SLOTS];
   logic [SLOTS-1:0]     allocate;
   logic [SLOTS-1:0]     head_onehot;
   logic                 head_open;
+  logic [BANKS-1:0]     head_needed;
+  logic [1:0]           head_in_half;
   logic                 head_complete;
   logic                 head_in_ingress;
   logic [15:0]          timer;
@@ -108,14 +109,11 @@ module tdr_slot_tracker
 
   // per-slot mask and received bits
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [BANKS-1:0] incoming;
     logic [BANKS-1:0] receive_set;
     logic             mask_clk;
     logic [BANKS-1:0] slot_mask;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_block
-      assign incoming[b] = (check_onehot[s] & (check_block[1:0] == b) & check_present[0])
-                         | (check_onehot[SLOTS + s] & (check_block[3:2] == b) & check_present[1]);
       assign receive_set[b] = (check_onehot[s] & (check_block[1:0] == b) & receive[0])
                             | (check_onehot[SLOTS + s] & (check_block[3:2] == b) & receive[1]);
     end
@@ -143,11 +141,7 @@ module tdr_slot_tracker
       end
     end
 
-    assign received_all[s] = &(received[s] | ~mask[s]);
-
-    // A block of an open slot in the ingress register passes its check exactly when its slot's
-    // mask has it and it has not arrived yet, so this needs no result of the check itself.
-    assign arriving[s] = |(incoming & mask[s] & ~received[s]);
+    assign needed[s] = mask[s] & ~received[s];
   end
 
   // Open slots. Descriptors are allocated and slots released in order, so the open slots are
@@ -191,8 +185,24 @@ module tdr_slot_tracker
 
   // head slot
   assign head_open = open_count != '0;
-  assign head_complete = |(head_onehot & received_all) & ~head_queued;
-  assign head_in_ingress = |(head_onehot & arriving);
+  always_comb begin
+    head_needed = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_needed = head_needed | ({BANKS{head_onehot[s]}} & needed[s]);
+    end
+  end
+
+  assign head_complete = ~|head_needed & ~head_queued;
+
+  // A block of the open head slot in the ingress register passes its check exactly when the head
+  // still needs it (half 1 repeating half 0 fails, but then half 0 passes), so the check's own
+  // result, which is deeper, stays off the release path.
+  for (genvar h = 0; h < 2; h++) begin : g_head_half
+    assign head_in_half[h] = check_present[h] & |(check_onehot[SLOTS*h +: SLOTS] & head_onehot)
+                           & head_needed[check_block[2*h +: 2]];
+  end
+
+  assign head_in_ingress = |head_in_half;
 
   // Timeout. The release waits while a block of the head slot that has passed its check is not yet
   // stored, in the ingress register or queued for its bank, because it would otherwise be stored
