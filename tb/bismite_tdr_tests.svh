@@ -812,23 +812,26 @@
   endtask
 
   // The head slot's second block never comes, and from the edge after its first block every edge brings a block of
-  // the slot that fails its check: blocks outside the mask in one round, repeats of the stored block in the other.
+  // the slot that fails its check: blocks outside the mask or repeats of the stored block, each in half 0 and in
+  // half 1.
   // A dropped block can't be stored, so it must not hold the timeout release. The release comes by T + 4 edges
   // after the slot became the head, one more for a block in the ingress register, and the zero quad 8 edges later
   // (7 with 16 lanes). The bad blocks after the release count as ERR_SLOT, which the scoreboard checks.
   task automatic test_bad_blocks();
     localparam int T = 8;
     localparam int BAD_BEATS = 120;
-    localparam string ROUND_NAMES[2] = '{"blocks outside the mask", "repeats of the stored block"};
+    localparam string ROUND_NAMES[4] = '{"blocks outside the mask in half 0", "repeats of the stored block in half 0",
+                                         "blocks outside the mask in half 1", "repeats of the stored block in half 1"};
     desc_item_t item;
     int request;
     int tag;
     int bound;
+    int bad_block;
     longint start;
     longint left;
 
     bound = T + 4 + 1 + ((LANES == 16) ? 7 : 8);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       traffic_defaults();
       drain(500);
       set_timeout(T);
@@ -839,8 +842,13 @@
       desc_queue.push_back(item);
       tag = 3000 + 1000 * round;
       push_beat(request, 0, item.blocks[127:0], -2, 0, '0, 0, tag);
-      for (int i = 0; i < BAD_BEATS; i++)
-        push_beat(request, (round == 0) ? 2 + i % 2 : 0, random_block(), -2, 0, '0, 0, tag + 1 + i);
+      for (int i = 0; i < BAD_BEATS; i++) begin
+        bad_block = (round % 2 == 0) ? 2 + i % 2 : 0;
+        if (round < 2)
+          push_beat(request, bad_block, random_block(), -2, 0, '0, 0, tag + 1 + i);
+        else
+          push_beat(-2, 0, '0, request, bad_block, random_block(), 0, tag + 1 + i);
+      end
       wait_beat(tag + BAD_BEATS, 400);
       start = requests[request].accept_edge;
 
