@@ -59,12 +59,10 @@ module tdr_slot_tracker
   logic [SLOT_BITS:0]   open_count;
   logic [BANKS-1:0]     mask [SLOTS];
   logic [BANKS-1:0]     received [SLOTS];
-  logic [BANKS-1:0]     needed [SLOTS];
+  logic [SLOTS-1:0]     received_all;
   logic [SLOTS-1:0]     allocate;
   logic [SLOTS-1:0]     head_onehot;
   logic                 head_open;
-  logic [BANKS-1:0]     head_needed;
-  logic [1:0]           head_in_half;
   logic                 head_complete;
   logic                 head_in_ingress;
   logic [15:0]          timer;
@@ -141,7 +139,7 @@ module tdr_slot_tracker
       end
     end
 
-    assign needed[s] = mask[s] & ~received[s];
+    assign received_all[s] = &(received[s] | ~mask[s]);
   end
 
   // Open slots. Descriptors are allocated and slots released in order, so the open slots are
@@ -185,24 +183,9 @@ module tdr_slot_tracker
 
   // head slot
   assign head_open = open_count != '0;
-  always_comb begin
-    head_needed = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      head_needed = head_needed | ({BANKS{head_onehot[s]}} & needed[s]);
-    end
-  end
-
-  assign head_complete = ~|head_needed & ~head_queued;
-
-  // A block of the open head slot in the ingress register passes its check exactly when the head
-  // still needs it (half 1 repeating half 0 fails, but then half 0 passes), so the check's own
-  // result, which is deeper, stays off the release path.
-  for (genvar h = 0; h < 2; h++) begin : g_head_half
-    assign head_in_half[h] = check_present[h] & |(check_onehot[SLOTS*h +: SLOTS] & head_onehot)
-                           & head_needed[check_block[2*h +: 2]];
-  end
-
-  assign head_in_ingress = |head_in_half;
+  assign head_complete = |(head_onehot & received_all) & ~head_queued;
+  assign head_in_ingress = |(receive & {|(check_onehot[SLOTS +: SLOTS] & head_onehot),
+                                        |(check_onehot[0 +: SLOTS] & head_onehot)});
 
   // Timeout. The release waits while a block of the head slot that has passed its check is not yet
   // stored, in the ingress register or queued for its bank, because it would otherwise be stored
@@ -355,8 +338,6 @@ module tdr_slot_tracker
     if (!rst) begin
       assert (open_count <= (SLOT_BITS + 1)'(SLOTS));
       assert (!(replay_valid && macro_valid));
-      assert (!head_open || head_in_ingress == |(receive & {|(check_onehot[SLOTS +: SLOTS] & head_onehot),
-                                                             |(check_onehot[0 +: SLOTS] & head_onehot)}));
     end
   end
 
