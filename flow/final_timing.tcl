@@ -15,3 +15,21 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $f
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 puts [slack_table "6_final $mode"]
+
+# Reset inputs' hold paths
+# func drops them, since there the resets reach only the synchronizers' first stages. In the scan
+# modes the bypass makes each reset a synchronous input of every flop in its domain.
+foreach port {rst_n axi_rst_n} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay min -endpoint_path_count 1 \
+                  -group_path_count 100000 -unique_paths_to_endpoint]
+    if {[llength $ends] == 0} {
+        puts [format "6_final %s: %s hold, no path timed" $mode $port]
+        continue
+    }
+    set worst [get_property [lindex $ends 0] slack]
+    foreach end $ends {
+        set worst [expr {min($worst, [get_property $end slack])}]
+    }
+    puts [format "6_final %s: %s hold, %d endpoints timed, worst slack %.1f ps" $mode $port [llength $ends] $worst]
+    report_checks -from [get_ports $port] -path_delay min -digits 1 >> $file
+}
