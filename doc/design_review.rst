@@ -8,8 +8,8 @@ failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=workload`` and so on). A
 finding that is covered only by a run that has not been made yet says so.
 
-Seven findings also have a planted fault: a patch in ``tests/faults`` that
-undoes the finding's fix in a copy of the RTL, listed under ``[[fault]]`` in
+Seven findings also have planted faults: a patch in ``tests/faults`` that
+undoes part of the finding's fix in a copy of the RTL (two for S2), listed under ``[[fault]]`` in
 ``signoff/bismite_tdr.toml`` with the bench run that must fail on it. The
 sign-off command's ``faults`` check applies each patch and runs that bench
 run; CI runs the check with the function checks. Each patch was also run by
@@ -163,14 +163,20 @@ below.
        a queue, was written after the slot was reallocated, and set the new
        owner's arrival bit.
      - serious
-     - The timeout release waits while a block of the head slot is in the
-       ingress register or between the tag check and its arrival bit, and
-       from the release on the slot is closed to returns, so a late block is
-       dropped at the tag check and counted in ``ERR_SLOT``.
-     - ``test=errors,late_block`` and the pipeline model's ``fault_close``
-       and ``fault_wait_ingress`` runs; fault ``s2_release_while_queued``
-       (the release no longer waits) stops ``test=errors,late_block`` on
-       the staging macro's read and write assertion, and no other run
+     - The timeout release waits while a block of the head slot that has
+       passed its check is not yet stored, in the ingress register or in a
+       write queue, and from the release on the slot is closed to returns, so
+       a late block is dropped at the tag check and counted in ``ERR_SLOT``.
+       A block that fails its check does not hold the release, since with
+       one on every edge the release would never come.
+     - ``test=errors,late_block``, ``test=bad_blocks`` and the pipeline
+       model's ``fault_close`` and ``fault_wait_ingress`` runs; fault
+       ``s2_release_while_queued`` (the release no longer waits) stops
+       ``test=errors,late_block`` on the staging macro's read and write
+       assertion, and no other run; fault ``s2_bad_block_holds_release`` (a
+       failing block holds the release) fails ``test=bad_blocks`` (the zero
+       quad leaves on edge A + 131 against a bound of A + 21), and no other
+       run
    * - S3
      - One beat carrying the head slot's missing block in both halves
        passed the repeat check twice, so the second copy was written at the

@@ -147,5 +147,7 @@ The block has 16 scan chains, each within one clock domain, on
 odd length inverts its pattern, as the chain list in the hand-off says for
 each chain.
 ``scan_mode`` bypasses both reset synchronizers, so the tester drives the
-resets directly. In functional use ``scan_mode`` and ``scan_en`` must be held
+resets directly. Each reset is then a synchronous input of every flop in its
+domain, timed for setup and hold like the other inputs, with a minimum input
+delay of 0 from the mean clock arrival. In functional use ``scan_mode`` and ``scan_en`` must be held
 low.

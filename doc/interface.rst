@@ -59,7 +59,9 @@ Core reset alone (``rst_n``)
 AXI reset alone (``axi_rst_n``)
    Returns ``TIMEOUT`` to its default (0, off) and holds ``s_axi_awready``,
    ``s_axi_wready`` and ``s_axi_arready`` low and ``s_axi_bvalid`` and
-   ``s_axi_rvalid`` low. A response that was still to be sent is dropped.
+   ``s_axi_rvalid`` low. A response that was still to be sent is dropped. A
+   counter write whose last handshake came before the reset still clears its
+   counter.
    Traffic on the core ports continues with the default control settings.
    Core-domain counters keep counting.
 
@@ -104,8 +106,9 @@ Returns from the L1 cache
      - in
      - footprint block index of half h in ``ret_block[2h +: 2]``
 
-A beat with ``ret_mask`` equal to 0 is accepted and ignored. The two halves of
-a beat are independent blocks, and may belong to different slots.
+A beat with ``ret_mask`` equal to 0 is accepted and ignored. Outside a reset,
+``ret_ready`` is never low for more than three cycles in a row. The two halves
+of a beat are independent blocks, and may belong to different slots.
 
 Byte order of a block
    The cache drives the byte at the lowest address of a block on the lowest
@@ -283,11 +286,15 @@ AXI4-Lite register port
      - out
 
 The port runs on ``axi_clk``. The slave takes the write address and the write
-data in either order or together, one write at a time, and answers with one B
-beat once both are in. It takes one read at a time. Address bits 1:0 are
-ignored. A read and a write are independent. A read whose address is accepted
-on the same edge as the last of a write's address and data returns the value
-from before the write. An address that the map below doesn't name answers SLVERR (2) and reads
+data in either order or together, one write at a time, taking the next
+write's address and data only after the B handshake, and answers with one B
+beat once both are in. It takes one read at a time, and the next read's
+address only after the R handshake. Address bits 1:0 are ignored. A read and a
+write are independent. A read returns a counter as it stands on the edge that
+accepts its address, and ``STATUS`` as it stands one ``clk`` edge later. A
+read whose address is accepted on the same edge as the last of a write's
+address and data returns the value from before the write. A read of
+``TIMEOUT`` accepted on a later edge returns the new value. An address that the map below doesn't name answers SLVERR (2) and reads
 0. Every other access answers OKAY (0). The protection signals of AXI4-Lite
 are not used, and the ports are left out.
 
@@ -347,13 +354,13 @@ Registers
      - RW
      - AXI
      - bits 15:0 head-slot timeout in ``clk`` cycles, 0 turns it off. Reset
-       value 0. Bits 31:16 read as zero
+       value 0
    * - 0x00C
      - ``STATUS``
      - RO
      - core
      - bits 7:0 the slots in use (0 to 128), bits 14:8 the oldest slot in
-       use
+       use or, with no slot in use, the slot that the next descriptor takes
    * - 0x010
      - ``ERR_SLOT``
      - RW
@@ -400,11 +407,15 @@ Registers
      - core
      - cycles with ``tex_valid`` high and ``tex_ready`` low
 
+Bits that the table does not name read as 0.
+
 The counters are 32 bits wide and wrap. A write of any value to a counter
 clears it, and the write strobes are ignored for counters. The clear takes
 effect on the third ``clk`` edge after the edge that completes the write's
 last handshake (address or data), and an event in the ``clk`` cycle that ends
 on that edge is counted after the clear, so the counter then reads 1 (or 2).
+For this rule a block counts on the second edge after the edge that accepts
+its beat, and a descriptor on the edge after the one that accepts it.
 The B handshake completes no earlier than the fourth ``clk`` edge, after the
 clear, so a read issued after the response never sees the old count. A core-domain
 register reads 0 while the core logic is in reset. An error counter counts
@@ -441,10 +452,11 @@ stored. A slot whose mask is zero is complete at once.
 
 Release
    Slots are released in allocation order. The head, the oldest slot not yet
-   released, is released once it is complete. With the filter ready, the quad of the
-   head slot is transferred at most 10 edges after the edge that accepted the
-   beat carrying its last block (9 with 16 lanes). With 16 lanes one quad can
-   leave every cycle, with 8 lanes one every two cycles.
+   released, is released once it is complete. With the filter ready, a slot's
+   quad is transferred at most 10 edges after the edge that accepted the beat
+   carrying its last block (9 with 16 lanes), or 16 / ``LANES`` edges after the
+   quad ahead of it, whichever is later. With 16 lanes one quad can leave every
+   cycle, with 8 lanes one every two cycles.
 
 Texel values
    For a texel at window column X and row Y, with
@@ -471,9 +483,13 @@ Head-slot timeout
    With ``TIMEOUT`` at T > 0, a head slot that has been incomplete for T
    consecutive ``clk`` cycles is released with every texel 0x0000_0000 and
    counted in ``TIMEOUTS``. The release happens no later than T + 4 cycles
-   after the slot became the head, unless a block of the slot is still being
-   stored, in which case the slot completes or times out once that block is
-   stored. From the edge of a timeout release the slot is no longer awaiting
+   after the slot became the head, unless a block of the slot that has passed
+   its check is still being stored, in which case the slot completes or times
+   out once that block is stored. A block that fails its check does not delay
+   the release. While a stalled filter holds quads in the pipeline, the
+   release also waits until the pipeline moves. The zero quad follows as a
+   complete slot's does, 8 edges after the release (7 with 16 lanes) with the
+   filter ready. From the edge of a timeout release the slot is no longer awaiting
    blocks, so a late block for it is dropped and counted in ``ERR_SLOT``,
    before the slot can be allocated again. A block accepted on or after the
    edge that accepts the slot's next descriptor can't be told apart from a
@@ -503,6 +519,9 @@ Where requests meet
    * - a timeout and a late block of the head slot in one cycle
      - the block is stored if it was checked before the release; otherwise it
        is dropped and counted in ``ERR_SLOT``
+   * - an extra block for a complete slot that is being released
+     - counted in ``ERR_MASK`` or ``ERR_REPEAT`` if it is checked before the
+       release, otherwise in ``ERR_SLOT``; which one is free
    * - an AXI write and a counter event on one edge
      - the counter is cleared and the event counted after the clear
    * - an AXI read and write of one register on one edge

@@ -119,8 +119,10 @@ Errors and the timeout
 Bad blocks are dropped at the tag check and counted. A missing block would
 stop the in-order release for good, so a head-slot timeout, set in
 ``TIMEOUT``, releases the head slot with zero texels. The timeout waits while
-a block of the head slot is between the ingress register and its arrival bit,
-and from the release on the slot is closed to returns. A block that arrives
+a block of the head slot that has passed its check is not yet stored, in the
+ingress register or in a write queue. A block that fails its check is
+dropped, so it does not hold the release. From the release on the slot is
+closed to returns. A block that arrives
 just after a timeout is then dropped rather than credited to the slot's next
 owner. A block that arrives after its slot number has been reused can't be
 told apart from a block of the new owner, and nothing in the block can catch
@@ -297,12 +299,14 @@ netlist's cells and the macros fill 53% of it.
    * - core
      - 21,927.2 um2
    * - cells and macros at the floorplan
-     - 9,080.3 + 2,528.1 um2, 52.94%
+     - 9,020.0 + 2,528.1 um2, 52.67%
 
 The outline is frozen at these figures (``frozen_height`` in
 ``flow/targets.tcl``), which the floorplan computed for the scan netlist of
-commit 219173b. The floorplan now stops if a netlist fills the frozen core
-more than a point away from 53%. The placement record's outline
+commit 219173b (9,080.3 um2 of cells, 52.94%). The floorplan stops if a
+netlist fills the frozen core more than a point away from 53%, and the
+floorplan check fails beyond half a point. The cell area above is that of
+the current RTL, at commit c1062ef (run rel8). The placement record's outline
 (:doc:`../runs/placement`) came from the netlist before the last RTL change
 and is 0.6 um larger each way.
 
@@ -417,7 +421,11 @@ view stands between it and the netlist.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 219173b. Its last change moved the write queues'
-tag check off the clock gate enables, which the first clock tree asked for
-(:doc:`../runs/cts_first`). A later RTL change needs a reason from a report,
-a review finding or a failing test, and is recorded with it.
+The RTL was frozen at commit 219173b, after a change that moved the write
+queues' tag check off the clock gate enables, which the first clock tree
+asked for (:doc:`../runs/cts_first`). A later RTL change needs a reason from
+a report, a review finding or a failing test, and is recorded with it. One
+has been made since. From commit c1062ef a block of the head slot that
+fails its tag check no longer holds the timeout release (``test=bad_blocks``
+and review finding S2), and the layout was built again from synthesis
+(:doc:`../runs/timeout_release`).

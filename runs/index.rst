@@ -378,3 +378,31 @@ One row per run that decided something. Timing is the slow corner in
      - 0 (router 0 violations)
      - 0 judged markers
      - 10,319 (cells)
+   * - :doc:`timeout_release` (639a5bf)
+     - 639a5bf in a clean clone
+     - floorplan: stopped at 54.01%, more than a point from 53%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`timeout_release` (5c2e52b)
+     - 5c2e52b, then 3aade76 (a bench change), in a clean clone
+     - clock tree; stopped, since the floorplan's 53.60% fails the floorplan
+       check (CI failed on it)
+     - -0.0014 (clock tree, after repair)
+     - -0.0014
+     - n/a
+     - n/a
+     - n/a
+     - 10,914 (cells at synthesis)
+   * - :doc:`timeout_release` (rel8)
+     - c1062ef in a clean clone, from an empty build folder
+     - global routing's hold repair (not finished when recorded)
+     - -0.0009 (placed); -0.0224 (clock tree, after repair)
+     - -0.0009 (placed); -0.3842 (clock tree)
+     - -0.1159 (FF, global route before repair)
+     - n/a
+     - n/a
+     - 10,053 (cells, clock tree)

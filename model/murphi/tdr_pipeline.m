@@ -190,11 +190,31 @@ begin
   return true;
 end;
 
+-- The tag check's pass: the slot is open, its mask has the block, the block
+-- has not arrived, and half 0 of the beat does not carry it too.
+function check_passes(h: half_t): boolean;
+var
+  s: slot_t;
+  b: block_t;
+begin
+  if !ingress[h].valid then
+    return false;
+  end;
+  s := ingress[h].slot;
+  b := ingress[h].block;
+  return open(s)
+       & slots[s].mask[b]
+       & !slots[s].received[b]
+       & !(h = 1 & ingress[0].valid & ingress[0].slot = s & ingress[0].block = b);
+end;
+
+-- Only a block that passes the check will be stored, so a dropped block of the
+-- head slot does not hold the timeout.
 function head_block_in_flight(): boolean;
 begin
   if WAIT_FOR_INGRESS then
     for h: half_t do
-      if ingress[h].valid & ingress[h].slot = head then
+      if ingress[h].valid & ingress[h].slot = head & check_passes(h) then
         return true;
       end;
     end;
@@ -497,14 +517,7 @@ begin
     if ingress[h].valid then
       s := ingress[h].slot;
       b := ingress[h].block;
-      if open(s) then
-        if slots[s].mask[b] then
-          if !slots[s].received[b]
-             & !(h = 1 & ingress[0].valid & ingress[0].slot = s & ingress[0].block = b) then
-            accepted[h] := true;
-          end;
-        end;
-      end;
+      accepted[h] := check_passes(h);
       assert !(ingress[h].kind = OWN & slots[s].state = AWAITING) | accepted[h]
         "the tag check dropped a block of an awaiting slot's owner";
       assert !(ingress[h].kind = JUNK & accepted[h])
