@@ -399,7 +399,8 @@ One row per run that decided something. Timing is the slow corner in
      - 10,914 (cells at synthesis)
    * - :doc:`timeout_release` (rel8)
      - c1062ef in a clean clone, from an empty build folder
-     - global routing's hold repair (not finished when recorded)
+     - global routing's hold repair, stopped there as not converging
+       (-45.5 ps from iteration 260 to 380)
      - -0.0009 (placed); -0.0224 (clock tree, after repair)
      - -0.0009 (placed); -0.3842 (clock tree)
      - -0.1159 (FF, global route before repair)

@@ -174,12 +174,27 @@ while the launching register's branch, under ``clkbuf_1_0_0``, took 24 to
 its wrapper. In this placement that node, ``clkbuf_4_15_0``, drives nine
 loads over 59 fF, and the branch above it is long on the global route's
 wires. The slow corner puts the nine macros' clock pins between 455 and
-577 ps. Why the tree of this netlist came out so, and whether the macro
-buffers should be fed from elsewhere, was not examined further in this
-session.
+577 ps.
 
-The stage was still repairing hold (iteration 270 at -45.5 ps) when this
-record was written. Whatever it reaches, the clock of the staging macros is
-the next work: a layout of c1062ef needs a tree whose macro branches keep
+The tree's geometry in the clock tree database (pin locations in um) shows
+why. ``clkbuf_1_1_0`` at (122.5, 76.1) feeds ``clkbuf_2_3_0`` at
+(105.1, 91.0), which feeds ``clkbuf_4_15_0`` back at (122.5, 75.1). That
+node drives ten pins from x = 68.8 to 123.5 um: two leaves at (68.8, 81.7)
+and (73.5, 92.7), three leaves beside it, and the macro buffers
+``clock_macro_2``, ``_3`` and ``_5`` at y = 87 um, in the macro row. Its
+net therefore runs some 55 um along and across the row of macros, which
+placement's estimates take as a straight Steiner tree, while the global
+route has to reach the macros' clock pins around their obstructions. In the
+stopped build of 5c2e52b the tree was another, and that build's clock
+tree stage ended at -1.4 ps. How the register tree's clustering came to
+join leaves 50 um apart under one node was not examined in this session.
+
+The stage's hold repair then stopped improving: from iteration 260 to 380
+it stayed at -45.5 ps, on the scan input of ``u_ingress.beat_data[27]``, a
+shift path whose capture clock is late on this tree. The run was stopped
+at 02:04 UTC on 2026-12-24, 1 h 45 min after the stage began, as not
+converging, before the convergence gate and detailed routing. The clock of
+the staging macros and the register tree's clustering near the macro row
+are the next work. A layout of c1062ef needs a tree whose branches keep
 their length on routed wires, and then the whole sign-off, which
 ``signoff/pending`` holds open until then.
