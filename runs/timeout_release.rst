@@ -186,8 +186,12 @@ net therefore runs some 55 um along and across the row of macros, which
 placement's estimates take as a straight Steiner tree, while the global
 route has to reach the macros' clock pins around their obstructions. In the
 stopped build of 5c2e52b the tree was another, and that build's clock
-tree stage ended at -1.4 ps. How the register tree's clustering came to
-join leaves 50 um apart under one node was not examined in this session.
+tree stage ended at -1.4 ps. The clock tree stage moves a leaf buffer with a register more than 25 um
+away to the middle of its registers (78 leaves here), which lengthens the
+net that feeds it, and hangs each macro's buffer on the node above the leaf
+of the nearest register of its wrapper. That the two far leaves under
+``clkbuf_4_15_0`` were among the moved ones is likely but was not checked,
+and no change to either rule was tried in this session.
 
 The stage's hold repair then stopped improving: from iteration 260 to 380
 it stayed at -45.5 ps, on the scan input of ``u_ingress.beat_data[27]``, a
