@@ -48,7 +48,7 @@ and the third was kept:
      - 54.01%, the floorplan stage stopped
    * - 5c2e52b
      - the head's still-needed blocks (one 4-bit select by the head pointer,
-       shared with the completion test), indexed by each half's block
+       also used by the completion test), indexed by each half's block
      - 62,046
      - 10,914
      - 53.60%
